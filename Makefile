@@ -28,10 +28,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # List the inputs of each stage
 rtl_run_reader = $(shell tclsh flow/lib/rtl_files.tcl rtl run_reader)
 rtl_nancy_cmu = $(shell tclsh flow/lib/rtl_files.tcl rtl nancy_cmu run_reader)
-common_inputs = flow/$(1)/config.mk constraints/$(1).func.sdc
+common_inputs = flow/$(1)/config.mk constraints/$(1).func.sdc constraints/$(1).flow.sdc
 synth_inputs = $(common_inputs) $(rtl_$(1)) flow/lib/rtl_files.tcl
-floorplan_inputs = $(common_inputs) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib/flow.tcl
-place_inputs = $(common_inputs) flow/lib/place_repair.tcl flow/lib/place_finish.tcl
+floorplan_inputs = $(common_inputs) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib/flow.tcl flow/lib/scan_replace.tcl
+place_inputs = $(common_inputs) flow/$(1)/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_repair.tcl flow/lib/place_finish.tcl
+cts_inputs = $(common_inputs) $(wildcard flow/$(1)/clock_prepare.tcl) flow/$(1)/clock.tcl
+route_inputs = $(common_inputs)
+final_inputs = $(common_inputs)
 abstract_inputs = $(common_inputs) flow/lib/abstract.tcl
 
 # Start the top's floorplan from the partition's views
@@ -58,11 +61,14 @@ define run_stage
 endef
 
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check
 
 $(1)-synth: $(BUILD)/$(1)/results/1_synth.odb
 $(1)-floorplan: $(BUILD)/$(1)/results/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/results/3_place.odb
+$(1)-cts: $(BUILD)/$(1)/results/4_cts.odb
+$(1)-route: $(BUILD)/$(1)/results/5_route.odb
+$(1)-final: $(BUILD)/$(1)/results/6_final.gds
 
 $(BUILD)/$(1)/keys/synth: FORCE
 	$$(call write_key,$$(call synth_inputs,$(1)))
@@ -73,6 +79,15 @@ $(BUILD)/$(1)/keys/floorplan: $(BUILD)/$(1)/keys/synth $$($(1)_floorplan_after) 
 $(BUILD)/$(1)/keys/place: $(BUILD)/$(1)/keys/floorplan FORCE
 	$$(call write_key,$$(call place_inputs,$(1)),$(BUILD)/$(1)/keys/floorplan)
 
+$(BUILD)/$(1)/keys/cts: $(BUILD)/$(1)/keys/place FORCE
+	$$(call write_key,$$(call cts_inputs,$(1)),$(BUILD)/$(1)/keys/place)
+
+$(BUILD)/$(1)/keys/route: $(BUILD)/$(1)/keys/cts FORCE
+	$$(call write_key,$$(call route_inputs,$(1)),$(BUILD)/$(1)/keys/cts)
+
+$(BUILD)/$(1)/keys/final: $(BUILD)/$(1)/keys/route FORCE
+	$$(call write_key,$$(call final_inputs,$(1)),$(BUILD)/$(1)/keys/route)
+
 $(BUILD)/$(1)/results/1_synth.odb: $(BUILD)/$(1)/keys/synth
 	$$(call run_stage,$(1),synth,do-yosys-canonicalize do-yosys do-1_synth)
 	cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v
@@ -82,6 +97,15 @@ $(BUILD)/$(1)/results/2_floorplan.odb: $(BUILD)/$(1)/keys/floorplan | $(BUILD)/$
 
 $(BUILD)/$(1)/results/3_place.odb: $(BUILD)/$(1)/keys/place | $(BUILD)/$(1)/results/2_floorplan.odb
 	$$(call run_stage,$(1),place,do-place)
+
+$(BUILD)/$(1)/results/4_cts.odb: $(BUILD)/$(1)/keys/cts | $(BUILD)/$(1)/results/3_place.odb
+	$$(call run_stage,$(1),cts,do-cts)
+
+$(BUILD)/$(1)/results/5_route.odb: $(BUILD)/$(1)/keys/route | $(BUILD)/$(1)/results/4_cts.odb
+	$$(call run_stage,$(1),route,do-route)
+
+$(BUILD)/$(1)/results/6_final.gds: $(BUILD)/$(1)/keys/final | $(BUILD)/$(1)/results/5_route.odb
+	$$(call run_stage,$(1),final,do-finish do-gds)
 
 # Check the placed level in each mode
 $(1)-check: $(1)-place
@@ -98,14 +122,23 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: run_reader-abstract
 run_reader-abstract: $(BUILD)/run_reader/results/run_reader.lef
 
-$(BUILD)/run_reader/keys/abstract: $(BUILD)/run_reader/keys/place FORCE
-	$(call write_key,$(call abstract_inputs,run_reader),$(BUILD)/run_reader/keys/place)
+# The views come from the routed partition. CI sets ABSTRACT_STAGE=place to
+# synthesize the top against views of the placed partition instead.
+ABSTRACT_STAGE ?= final
+abstract_odb_place = 3_place.odb
+abstract_odb_final = 6_final.odb
+abstract_after_place = 3_place.odb
+abstract_after_final = 6_final.gds
 
-$(BUILD)/run_reader/results/run_reader.lef: $(BUILD)/run_reader/keys/abstract | $(BUILD)/run_reader/results/3_place.odb
+$(BUILD)/run_reader/keys/abstract: $(BUILD)/run_reader/keys/$(ABSTRACT_STAGE) FORCE
+	$(call write_key,$(call abstract_inputs,run_reader),$(BUILD)/run_reader/keys/$(ABSTRACT_STAGE))
+
+$(BUILD)/run_reader/results/run_reader.lef: $(BUILD)/run_reader/keys/abstract | $(BUILD)/run_reader/results/$(abstract_after_$(ABSTRACT_STAGE))
 	@for corner in $(ABSTRACT_CORNERS); do \
-		echo "run_reader-abstract: corner $$corner"; \
+		echo "run_reader-abstract: corner $$corner from $(abstract_odb_$(ABSTRACT_STAGE))"; \
 		$(call orfs,run_reader) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_$$corner CORNER=$$corner || exit 1; \
+			RUN_LOG_NAME_STEM=abstract_$$corner CORNER=$$corner CORNERS= \
+			ABSTRACT_ODB=$(BUILD)/run_reader/results/$(abstract_odb_$(ABSTRACT_STAGE)) || exit 1; \
 	done
 
 $(BUILD)/nancy_cmu/results/1_synth.odb: | $(BUILD)/run_reader/results/run_reader.lef
@@ -119,10 +152,13 @@ run_reader-eco nancy_cmu-eco:
 		ECO_SPEF=$(BUILD)/signoff/$(@:-eco=)/parasitics/slow.spef ECO_DRC_REPORT=$(BUILD)/$(@:-eco=)/reports/eco_drc.rpt \
 		ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
 
-.PHONY: synth floorplan place flow-ci
+.PHONY: synth floorplan place cts route final flow-ci
 synth: $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)
 place: $(LEVELS:%=%-place)
+cts: $(LEVELS:%=%-cts)
+route: $(LEVELS:%=%-route)
+final: $(LEVELS:%=%-final)
 
 # Place the partition and check it, for CI
 flow-ci: run_reader-check

@@ -27,7 +27,7 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory flow-ci
 	signoff run signoff/run_reader.toml --early $(BUILD)/run_reader/results/3_place.odb
 	$(MAKE) -j1 --no-print-directory check-floorplan
-	$(MAKE) -j1 --no-print-directory nancy_cmu-synth
+	$(MAKE) -j1 --no-print-directory nancy_cmu-synth ABSTRACT_STAGE=place
 	signoff run signoff/nancy_cmu.toml --early $(BUILD)/nancy_cmu/results/1_synth.v
 
 # Hold the placed partition and the flow settings to the floorplan and scan targets

@@ -217,6 +217,69 @@ if {$scan_in != 4 || $scan_out != 4} {
     pass "4 scan chains declared at the south edge"
 }
 
+# Trace each chain from its scan input through SI and QN to its scan output
+# Buffers and inverters that repair put on a scan net are followed.
+proc next_scan_pin {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend found [list buffer $inst]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    return $found
+}
+
+set stitched 0
+set chain_failures 0
+for {set chain 0} {$chain < 4} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set end ""
+    while {$end eq "" && $net ne "NULL"} {
+        set steps [next_scan_pin $net]
+        set flops [lsearch -all -inline -index 0 $steps flop]
+        set ports [lsearch -all -inline -index 0 $steps port]
+        set buffers [lsearch -all -inline -index 0 $steps buffer]
+        if {[llength $flops] + [llength $ports] > 1} {
+            set end "a fork at net [$net getName]"
+        } elseif {[llength $ports] == 1} {
+            set end [lindex $ports 0 1]
+        } elseif {[llength $flops] == 1} {
+            incr length
+            set net [[[lindex $flops 0 1] findITerm QN] getNet]
+        } elseif {[llength $buffers] >= 1} {
+            set net [[[lindex $buffers 0 1] findITerm Y] getNet]
+        } else {
+            set end "a dead end at net [$net getName]"
+        }
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+        incr chain_failures
+        fail "chain $chain from scan_in\[$chain\] ends at $end after $length flops"
+    } else {
+        incr stitched $length
+        puts "  chain $chain: $length flops"
+    }
+}
+set scan_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+set plain_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] DFF*]]
+if {$chain_failures == 0 && ($stitched != $scan_flops || $plain_flops > 0)} {
+    fail "the chains hold $stitched of $scan_flops scan flops, and $plain_flops flops are not scan flops"
+} elseif {$chain_failures == 0} {
+    pass "4 chains stitched through all $scan_flops flops"
+}
+
 # Check the routing layers of both levels
 foreach {config level top_layer} [list $::env(RUN_READER_CONFIG) run_reader M6 $::env(NANCY_CMU_CONFIG) nancy_cmu M7] {
     set layer [setting $config MAX_ROUTING_LAYER]

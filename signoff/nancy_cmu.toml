@@ -16,6 +16,13 @@ lib = { slow = "build/run_reader/results/run_reader_WC.lib", typical = "build/ru
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops before placement and are stitched into chains by location after global placement; the RTL declares the scan ports and ties scan_out low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nancy_cmu.func.sdc"]

@@ -2,10 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(ABSTRACT_ODB)
 
 # Read the SDC without its boundary drivers
 # write_timing_model counts the clock port's driving cell into every arc.
+set ::clock_tree_built [expr {[string match *6_final* $::env(ABSTRACT_ODB)]}]
 rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell {args} {}
 read_sdc $::env(FUNC_SDC)
@@ -16,11 +17,18 @@ rename set_driving_cell_in_sdc set_driving_cell
 # The top derates the partition's arcs as it does its own cells.
 unset_timing_derate
 
-# Write the timing model for this session's corner
+# Annotate the routed partition with its extracted parasitics
+# A placed partition is estimated from its placement, with ideal clocks.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
+# Write the timing model for this session's corner
 set corner $::env(CORNER)
 set design $::env(DESIGN_NAME)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(RESULTS_DIR)/${design}_$corner.lib

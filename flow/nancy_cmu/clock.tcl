@@ -4,7 +4,7 @@
 # With the tree built, the port delays count from the registers' mean clock
 # arrival.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize

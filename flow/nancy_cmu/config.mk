@@ -7,11 +7,12 @@ export DESIGN_NAME = nancy_cmu
 export PLATFORM = asap7
 export FLOW_LIB = $(project_dir)/flow/lib
 export FUNC_SDC = $(project_dir)/constraints/nancy_cmu.func.sdc
+export FLOW_SDC = $(project_dir)/constraints/nancy_cmu.flow.sdc
 
 # Synthesis
 export VERILOG_FILES = $(shell tclsh $(FLOW_LIB)/rtl_files.tcl $(project_dir)/rtl nancy_cmu run_reader)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(FUNC_SDC)
+export SDC_FILE = $(FLOW_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CORNER = WC
 export ASAP7_USE_VT = LVT
@@ -24,14 +25,24 @@ partition_dir = $(project_dir)/build/run_reader/results
 export ADDITIONAL_LEFS = $(partition_dir)/run_reader.lef
 export ADDITIONAL_LIBS = $(partition_dir)/run_reader_$(CORNER).lib
 
+# Repair at the slow and the fast corner, each with the partition's own view
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(partition_dir)/run_reader_WC.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(partition_dir)/run_reader_BC.lib
+export HOLD_SLACK_MARGIN = 5
+export ADDITIONAL_GDS = $(partition_dir)/6_final.gds
+
 # Floorplan
-export DIE_AREA = 0 0 1106.136 167.4
-export CORE_AREA = 1.08 1.08 1105.056 166.32
+export DIE_AREA = 0 0 1106.136 176.04
+export CORE_AREA = 1.08 1.08 1105.056 174.96
 export FOOTPRINT_TCL = $(level_dir)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Scan flops replace the plain ones before placement
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_replace.tcl
 
 # Power grid
 export PDN_TCL = $(level_dir)/pdn.tcl
@@ -41,6 +52,8 @@ export M6_STRAP_OFFSET = 0.513
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Chains are stitched by location once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(level_dir)/scan.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_finish.tcl
 
@@ -51,3 +64,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(level_dir)/clock.tcl
+
+# Routing
+export SKIP_REPORT_METRICS = 1
+
+# Final report
+# The platform gives M8 and M9 no resistance, so the flow's own drop analysis
+# stops on the top grid. Sign-off measures the static drop from the bumps.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,0 +1,237 @@
+# Scan chain stitching
+
+# A chain is a list of elements, each a scan flop or one chain of a hardened
+# partition (written "partition INSTANCE scan_in[j] scan_out[j]"). The level's scan.tcl
+# orders the elements by location and calls stitch_chain once per chain.
+
+source $::env(FLOW_LIB)/flow.tcl
+set ::second_stages [dict create]
+
+# Find the port or driver that a net's clock comes from
+# Clock gates pass on their CLK input, and buffers and inverters their only
+# input, so every register traces back to a clock port.
+proc clock_root {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            error "clock_root: net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            error "clock_root: [$inst getName] ([$master getName]) on a clock net is neither a buffer nor a clock gate"
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+}
+
+# List the scan flops of each clock, as {instance x y} in microns
+proc scan_flops_by_clock {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock [clock_root [[$inst findITerm CLK] getNet]]
+        lassign [$inst getLocation] x y
+        dict lappend found $clock [list $inst [microns $x] [microns $y]]
+    }
+    return $found
+}
+
+# Split items into count groups of nearly equal size, in the order given
+proc split_even {items count} {
+    set total [llength $items]
+    set groups {}
+    for {set i 0} {$i < $count} {incr i} {
+        set first [expr {($i * $total) / $count}]
+        set last [expr {(($i + 1) * $total) / $count - 1}]
+        lappend groups [lrange $items $first $last]
+    }
+    return $groups
+}
+
+# Order {instance x y} items in a boustrophedon
+# The items are cut into bins of width pitch along the primary axis (x or y),
+# walked in the primary direction, and each bin is walked along the other axis
+# in alternate directions, so consecutive flops stay close.
+proc snake {items axis direction pitch} {
+    set primary [expr {$axis eq "x" ? 1 : 2}]
+    set secondary [expr {$axis eq "x" ? 2 : 1}]
+    set bins [dict create]
+    foreach item $items {
+        set bin [expr {int(floor([lindex $item $primary] / $pitch))}]
+        dict lappend bins $bin $item
+    }
+    set keys [lsort -integer [dict keys $bins]]
+    if {$direction eq "decreasing"} {
+        set keys [lreverse $keys]
+    }
+    set ordered {}
+    set upward 1
+    foreach key $keys {
+        set column [lsort -real -index $secondary [dict get $bins $key]]
+        if {!$upward} {
+            set column [lreverse $column]
+        }
+        lappend ordered {*}$column
+        set upward [expr {!$upward}]
+    }
+    return $ordered
+}
+
+# Keep each bit synchronizer's two stages next to each other
+# The first stage then feeds only its second stage, in the chain as in
+# function, so the crossing stays a clean two-flop synchronizer. The second
+# stages leave the list before it is ordered and return behind their first
+# stages afterwards.
+proc set_aside_second_stages {items} {
+    global second_stages
+    set kept {}
+    foreach item $items {
+        set name [[lindex $item 0] getName]
+        if {[string match *_sync.data_out* $name]} {
+            dict set second_stages $name $item
+        } else {
+            lappend kept $item
+        }
+    }
+    return $kept
+}
+
+proc restore_second_stages {items} {
+    global second_stages
+    set ordered {}
+    foreach item $items {
+        lappend ordered $item
+        set name [[lindex $item 0] getName]
+        if {[string match *_sync.first_stage* $name]} {
+            set partner [string map {first_stage data_out} $name]
+            if {![dict exists $second_stages $partner]} {
+                error "restore_second_stages: no second stage $partner"
+            }
+            lappend ordered [dict get $second_stages $partner]
+            dict unset second_stages $partner
+        }
+    }
+    return $ordered
+}
+
+# Give an unconnected terminal a net of its own
+proc net_of_iterm {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set name "scan_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+        set net [odb::dbNet_create [ord::get_db_block] [string map {/ _ . _ [ _ ] _} $name]]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc net_of_bterm {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Connect an input terminal to a net, leaving any tie net it had
+proc reconnect {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Stitch one chain from a scan_in port through its elements to a scan_out port
+proc stitch_chain {scan_in scan_out elements} {
+    set block [ord::get_db_block]
+    set net [net_of_bterm [$block findBTerm $scan_in]]
+    set flops 0
+    foreach element $elements {
+        if {[lindex $element 0] eq "partition"} {
+            lassign $element - inst pin_in pin_out
+            reconnect [$inst findITerm $pin_in] $net
+            set net [net_of_iterm [$inst findITerm $pin_out]]
+        } else {
+            set inst [lindex $element 0]
+            reconnect [$inst findITerm SI] $net
+            set net [net_of_iterm [$inst findITerm QN]]
+            incr flops
+        }
+    }
+
+    # Move the scan_out port from its tie cell to the last element
+    set port [$block findBTerm $scan_out]
+    if {[$port getNet] ne "NULL"} {
+        $port disconnect
+    }
+    $port connect $net
+    puts "scan_stitch: $scan_in -> $scan_out, [llength $elements] elements, $flops flops of this level"
+}
+
+# Remove tie cells that drive nothing once the scan ports are moved
+proc remove_idle_ties {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        set idle 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                set idle 0
+            }
+        }
+        if {$idle} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                        odb::dbNet_destroy $net
+                    }
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "scan_stitch: removed $removed idle tie cells"
+}
+
+# Stop on any scan flop that no chain reached
+proc check_all_stitched {} {
+    set loose 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm SI] getNet] eq "NULL"} {
+            puts "scan_stitch: [$inst getName] is in no chain"
+            incr loose
+        }
+    }
+    if {$loose > 0} {
+        error "scan_stitch: $loose scan flops are in no chain"
+    }
+}

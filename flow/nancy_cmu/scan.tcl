@@ -1,0 +1,42 @@
+# nancy_cmu scan chains
+
+source $::env(FLOW_LIB)/scan_stitch.tcl
+
+# Find the flops of each clock
+set domains [scan_flops_by_clock]
+if {[lsort [dict keys $domains]] ne {core_clk ring_clk}} {
+    error "scan: flops on clocks [dict keys $domains], expected core_clk and ring_clk"
+}
+set core_flops [set_aside_second_stages [dict get $domains core_clk]]
+set ring_flops [set_aside_second_stages [dict get $domains ring_clk]]
+
+# Split the core flops at their median x
+# Chains 0 to 3 take the western half and u_run0 to u_run2, chains 4 to 7 the
+# eastern half and u_run3 to u_run5. Each half is cut into four bands by
+# height, and each band is walked outward from the scan pins under the top
+# logic, so its last flop sits next to the first partition of the chain.
+set halves [split_even [lsort -real -index 1 $core_flops] 2]
+set block [ord::get_db_block]
+for {set side 0} {$side < 2} {incr side} {
+    set bands [split_even [lsort -real -index 2 [lindex $halves $side]] 4]
+    set direction [expr {$side == 0 ? "decreasing" : "increasing"}]
+    set partitions [expr {$side == 0 ? {u_run0 u_run1 u_run2} : {u_run5 u_run4 u_run3}}]
+    for {set band 0} {$band < 4} {incr band} {
+        set chain [expr {4 * $side + $band}]
+        set elements [restore_second_stages [snake [lindex $bands $band] x $direction 5.0]]
+        foreach name $partitions {
+            lappend elements [list partition [$block findInst $name] "scan_in\[$band\]" "scan_out\[$band\]"]
+        }
+        stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements
+    }
+}
+
+# Chain the ring_clk flops alone
+set elements [restore_second_stages [snake $ring_flops x increasing 5.0]]
+stitch_chain "scan_in\[8\]" "scan_out\[8\]" $elements
+
+remove_idle_ties
+check_all_stitched
+if {[dict size $::second_stages] > 0} {
+    error "scan: synchronizer stages left out of the chains: [dict keys $::second_stages]"
+}
