@@ -1,7 +1,7 @@
 # Continuous integration
 
 SIGNOFF_OUT := $(BUILD)/signoff
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function-run_reader ci-function-nancy_cmu ci-layout check-floorplan
 

@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import struct
 import sys
 
 sys.dont_write_bytecode = True
@@ -383,6 +384,22 @@ def case_crc():
     # follow with a clean job
     streams, snapshot = realistic_runs(rng, 200, 1 << 41, handle_base=1 << 20)
     case.add_job(model.JobConfig(snapshot, 1, ALL_RUNS, 4096), encode_streams(streams, ALL_RUNS, rng, (18, 30)))
+
+    # Flip bit 12 of the data end in the first block of run 1. The block fails its CRC and also claims more data
+    # than a block holds, and the run must discard the blocks after it.
+    enable = 1 << 0 | 1 << 1
+    streams, snapshot = realistic_runs(rng, 60, 1 << 42, weights=(1, 3, 1, 1, 1, 1), runs=(0, 1),
+                                       handle_base=2 << 20)
+    blocks = encode_streams(streams, enable, rng, (12, 20))
+    bad_run = 1
+    if len(blocks[bad_run]) < 3:
+        raise AssertionError("crc: run 1 needs at least three blocks")
+    damaged = bytearray(blocks[bad_run][0])
+    damaged[model.INPUT_BLOCK_SIZE - 6] ^= 0x10
+    if struct.unpack_from("<H", damaged, model.INPUT_BLOCK_SIZE - 7)[0] <= model.INPUT_BLOCK_SIZE:
+        raise AssertionError("crc: the damaged data end is within the block")
+    blocks[bad_run][0] = bytes(damaged)
+    case.add_job(model.JobConfig(snapshot, 0, enable, 1024), blocks)
     return case
 
 
