@@ -31,7 +31,7 @@ rtl_nancy_cmu = $(shell tclsh flow/lib/rtl_files.tcl rtl nancy_cmu run_reader)
 common_inputs = flow/$(1)/config.mk constraints/$(1).func.sdc constraints/$(1).flow.sdc
 synth_inputs = $(common_inputs) $(rtl_$(1)) flow/lib/rtl_files.tcl
 floorplan_inputs = $(common_inputs) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib/flow.tcl flow/lib/scan_replace.tcl
-place_inputs = $(common_inputs) flow/$(1)/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_repair.tcl flow/lib/place_finish.tcl
+place_inputs = $(common_inputs) $(wildcard flow/$(1)/place.tcl) flow/$(1)/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_repair.tcl flow/lib/place_finish.tcl
 cts_inputs = $(common_inputs) $(wildcard flow/$(1)/clock_prepare.tcl) flow/$(1)/clock.tcl
 route_inputs = $(common_inputs)
 final_inputs = $(common_inputs)
@@ -143,6 +143,35 @@ $(BUILD)/run_reader/results/run_reader.lef: $(BUILD)/run_reader/keys/abstract | 
 
 $(BUILD)/nancy_cmu/results/1_synth.odb: | $(BUILD)/run_reader/results/run_reader.lef
 
+# Write the top's views the same way, from its routed database
+.PHONY: nancy_cmu-abstract
+nancy_cmu-abstract: $(BUILD)/nancy_cmu/results/nancy_cmu.lef
+
+$(BUILD)/nancy_cmu/keys/abstract: $(BUILD)/nancy_cmu/keys/final FORCE
+	$(call write_key,$(call abstract_inputs,nancy_cmu),$(BUILD)/nancy_cmu/keys/final)
+
+$(BUILD)/nancy_cmu/results/nancy_cmu.lef: $(BUILD)/nancy_cmu/keys/abstract | $(BUILD)/nancy_cmu/results/6_final.gds
+	@for corner in $(ABSTRACT_CORNERS); do \
+		echo "nancy_cmu-abstract: corner $$corner"; \
+		$(call orfs,nancy_cmu) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner CORNER=$$corner CORNERS= \
+			ABSTRACT_ODB=$(BUILD)/nancy_cmu/results/6_final.odb || exit 1; \
+	done
+
+# Collect the hand-off views of each level: GDS, LEF, Liberty for each
+# corner, netlist, SPEF and the SDC of each mode
+.PHONY: handoff
+handoff: run_reader-abstract nancy_cmu-abstract
+	@for level in $(LEVELS); do \
+		mkdir -p $(BUILD)/handoff/$$level; \
+		cp $(BUILD)/$$level/results/6_final.gds $(BUILD)/handoff/$$level/$$level.gds; \
+		cp $(BUILD)/$$level/results/6_final.v $(BUILD)/handoff/$$level/$$level.v; \
+		cp $(BUILD)/$$level/results/6_final.spef $(BUILD)/handoff/$$level/$$level.spef; \
+		cp $(BUILD)/$$level/results/$$level.lef $(BUILD)/$$level/results/$${level}_*.lib $(BUILD)/handoff/$$level/; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(BUILD)/handoff/$$level/; \
+		echo "handoff: $$level views in $(BUILD)/handoff/$$level"; \
+	done
+
 # Repair a level's routed database by ECO, at the slow corner with the
 # parasitics that sign-off extracted from it
 .PHONY: run_reader-eco nancy_cmu-eco
@@ -169,3 +198,37 @@ flow-ci: run_reader-check
 FORCE:
 
 include ci.mk
+
+# Sign off each level with the sign-off command, then run the project's own
+# checks on the routed levels
+CHECKS := $(BUILD)/checks
+RUN_READER_FINAL := $(BUILD)/run_reader/results
+NANCY_CMU_FINAL := $(BUILD)/nancy_cmu/results
+
+.PHONY: signoff signoff-run_reader signoff-nancy_cmu checks
+signoff: signoff-run_reader signoff-nancy_cmu
+	$(MAKE) --no-print-directory checks
+
+signoff-run_reader: run_reader-final
+	signoff run signoff/run_reader.toml
+
+signoff-nancy_cmu: nancy_cmu-final signoff-run_reader
+	signoff run signoff/nancy_cmu.toml
+
+# Utilization, Vt mix, scan shift, four-state reset, latencies, flat timing
+checks:
+	UTILIZATION_ODB=$(RUN_READER_FINAL)/6_final.odb UTILIZATION_OUT=$(CHECKS)/utilization \
+		openroad -no_init -exit scripts/utilization.tcl
+	VT_MIX_PARTITION=$(RUN_READER_FINAL)/6_final.odb VT_MIX_TOP=$(NANCY_CMU_FINAL)/6_final.odb VT_MIX_OUT=$(CHECKS)/vt_mix \
+		openroad -no_init -exit scripts/vt_mix.tcl
+	python3 scripts/scan_shift.py --out $(CHECKS)/scan_shift/run_reader run_reader $(RUN_READER_FINAL)/6_final.v
+	python3 scripts/scan_shift.py --out $(CHECKS)/scan_shift/nancy_cmu nancy_cmu $(NANCY_CMU_FINAL)/6_final.v $(RUN_READER_FINAL)/6_final.v
+	python3 scripts/reset_xcheck.py --out $(CHECKS)/reset_xcheck $(NANCY_CMU_FINAL)/6_final.v $(RUN_READER_FINAL)/6_final.v
+	python3 scripts/latency.py --out $(CHECKS)/latency $(NANCY_CMU_FINAL)/6_final.v $(RUN_READER_FINAL)/6_final.v
+	mkdir -p $(CHECKS)/flat_timing_inputs
+	cp $(BUILD)/signoff/run_reader/layout/final.v $(CHECKS)/flat_timing_inputs/run_reader_final.v
+	cp $(BUILD)/signoff/nancy_cmu/layout/final.v $(CHECKS)/flat_timing_inputs/nancy_cmu_final.v
+	for level in $(LEVELS); do for corner in slow fast; do \
+		cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(CHECKS)/flat_timing_inputs/$${level}_$$corner.spef || exit 1; \
+	done; done
+	FLAT_TIMING_OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh $(CHECKS)/flat_timing_inputs

@@ -46,12 +46,6 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 1600 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
-# Budget the resets at half of their own clock's period
-set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports ring_rst_n]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
-
 # Budget scan at half of the period
 # Chains 0 to 7 run on core_clk and chain 8 on ring_clk.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
@@ -88,7 +82,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # only through the synchronizer. Its assertion has no clock to meet, so it is
 # bounded at two core periods and needs no hold check. ring_rst_n does the
 # same for the ring synchronizer and ring_out_frame, which lies on the far
-# edge, so its bound is two ring periods.
+# edge, so its bound is two ring periods. Both resets are asynchronous
+# inputs and carry no input delay, so each bound counts from the pin: an
+# input delay taken from the registers' mean clock arrival would add the
+# whole clock latency to a path that no clock launches.
 
 # Bound core_rst_n at two core periods
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports core_rst_n]

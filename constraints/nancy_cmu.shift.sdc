@@ -26,11 +26,11 @@ set_timing_derate -late 1.05
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
-set core_inputs [get_ports {fill_tdata* fill_tid* fill_tlast fill_tvalid out_tready core_rst_n scan_en
+set core_inputs [get_ports {fill_tdata* fill_tid* fill_tlast fill_tvalid out_tready scan_en
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {fill_tready fill_credit* out_tdata* out_tkeep* out_tlast out_tuser* out_tvalid
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[8]}]
+set ring_inputs [get_ports {ring_in_* scan_in[8]}]
 set ring_outputs [get_ports {ring_out_* scan_out[8]}]
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -63,7 +63,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # only through the synchronizer. Its assertion has no clock to meet, so it is
 # bounded at two core periods and needs no hold check. ring_rst_n does the
 # same for the ring synchronizer and ring_out_frame, which lies on the far
-# edge, so its bound is two ring periods.
+# edge, so its bound is two ring periods. Both resets are asynchronous
+# inputs and carry no input delay, so each bound counts from the pin: an
+# input delay taken from the registers' mean clock arrival would add the
+# whole clock latency to a path that no clock launches.
 
 # Bound core_rst_n at two core periods
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports core_rst_n]

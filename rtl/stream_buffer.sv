@@ -22,7 +22,6 @@ module stream_buffer (
     logic         in_valid;
     logic         in_end;
     logic [308:0] in_entry;
-    logic         in_clk;
     logic         accept;
     logic [2:0]   count;
     logic         ready_1;
@@ -40,14 +39,10 @@ module stream_buffer (
     logic [308:0] spare_entry;
 
     // Input register
-    clock_gate u_in_gate (
-        .clk        (clk),
-        .enable     (pin_valid),
-        .test_enable(test_enable),
-        .gated_clk  (in_clk)
-    );
-
-    always_ff @(posedge in_clk) begin
+    // It loads on every cycle and is read only under in_valid. A clock gate
+    // here would take its enable straight from the pin, and the gate's early
+    // clock leaves that path less than the port budget.
+    always_ff @(posedge clk) begin
         in_end <= pin_end;
         in_entry <= pin_entry;
     end

@@ -4,12 +4,14 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_ODB)
 
-# Read the SDC without its boundary drivers
-# write_timing_model counts the clock port's driving cell into every arc.
+# Read the implementation SDC without its boundary drivers
+# write_timing_model counts the clock port's driving cell into every arc. The
+# implementation SDC leaves scan_en free, so the views keep the checks of the
+# scan pins for the top's shift paths.
 set ::clock_tree_built [expr {[string match *6_final* $::env(ABSTRACT_ODB)]}]
 rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell {args} {}
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell
 

@@ -174,3 +174,23 @@ proc pins_on_straps {} {
     }
     return $found
 }
+
+# Measure the mean slow-corner clock arrival at a set of pins, in ps
+# It uses the arrival procedures of the SDC's port-budget helper, so the SDC
+# must have been read.
+proc mean_arrival {pins} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+            set total [expr {$total + [dict get $corners WC]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "mean_arrival: no clock arrives at [llength $pins] pins"
+    }
+    return [expr {1e12 * $total / $count}]
+}

@@ -20,8 +20,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 
-# Partitions, from the placed run_reader's views
-partition_dir = $(project_dir)/build/run_reader/results
+# Partition views, from the routed run_reader unless PARTITION_DIR points elsewhere
+PARTITION_DIR ?= $(project_dir)/build/run_reader/results
+partition_dir = $(PARTITION_DIR)
 export ADDITIONAL_LEFS = $(partition_dir)/run_reader.lef
 export ADDITIONAL_LIBS = $(partition_dir)/run_reader_$(CORNER).lib
 
@@ -33,8 +34,8 @@ export HOLD_SLACK_MARGIN = 5
 export ADDITIONAL_GDS = $(partition_dir)/6_final.gds
 
 # Floorplan
-export DIE_AREA = 0 0 1106.136 176.04
-export CORE_AREA = 1.08 1.08 1105.056 174.96
+export DIE_AREA = 0 0 1126.136 176.04
+export CORE_AREA = 1.08 1.08 1125.056 174.96
 export FOOTPRINT_TCL = $(level_dir)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -53,7 +54,7 @@ export M6_STRAP_OFFSET = 0.513
 # Placement
 export PLACE_DENSITY = 0.60
 # Chains are stitched by location once the cells have their places
-export POST_GLOBAL_PLACE_TCL = $(level_dir)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(level_dir)/place.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_finish.tcl
 
@@ -63,6 +64,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(level_dir)/clock_prepare.tcl
 export POST_CTS_TCL = $(level_dir)/clock.tcl
 
 # Routing

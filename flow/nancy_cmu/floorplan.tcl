@@ -11,7 +11,7 @@ set core_y1 [microns [$core yMax]]
 
 set station_strip 12.0
 set channel 12.0
-set top_logic 80.0
+set top_logic 100.0
 set south_corridor 17.0
 set north_corridor 16.0
 
@@ -55,29 +55,6 @@ foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
         $blockage setSoft
     }
 }
-
-# Fence the block builder into the top-logic strip
-# Left free, the placer spreads its 14,000 cells into the north corridor over
-# u_run3 to u_run5, away from the root merge node that feeds it and the south
-# corridor that its output leaves by. The region is inclusive, so the other
-# top-logic units may share the strip.
-set strip_x0 [expr {[[[lindex $partitions 2] getBBox] xMax] + [dbu 1.0]}]
-set strip_x1 [expr {[[[lindex $partitions 3] getBBox] xMin] - [dbu 1.0]}]
-set region [odb::dbRegion_create $block block_builder]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $strip_x0 [$core yMin] $strip_x1 [$core yMax]
-set group [odb::dbGroup_create $region block_builder]
-set fenced 0
-foreach inst [$block getInsts] {
-    if {[regexp {^u_block_builder[./]} [$inst getName]]} {
-        $group addInst $inst
-        incr fenced
-    }
-}
-if {$fenced == 0} {
-    error "floorplan: no block builder cells to fence"
-}
-puts "Fenced $fenced block builder cells into the top-logic strip"
 
 # Find free pin tracks
 # pdn.tcl draws the strap pairs from the same offsets, and the check after

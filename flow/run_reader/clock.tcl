@@ -10,24 +10,6 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Measure the mean slow-corner clock arrival at a set of pins, in ps
-proc mean_arrival {pins} {
-    sta::worst_slack_cmd max
-    set total 0.0
-    set count 0
-    foreach pin $pins {
-        set vertex [lindex [$pin vertices] 0]
-        dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
-            set total [expr {$total + [dict get $corners WC]}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        error "mean_arrival: no clock arrives at [llength $pins] pins"
-    }
-    return [expr {1e12 * $total / $count}]
-}
-
 # Find the registers that drive the SRAM inputs
 set sram_inputs {}
 foreach name $::sram_clock_pins {

@@ -9,13 +9,31 @@ if {[dict keys $domains] ne "core_clk"} {
 }
 set flops [dict get $domains core_clk]
 
+# Reserve the flop nearest each scan_out pin as its chain's last
+# That flop drives the port directly, and in functional mode the path must meet
+# the partition's output budget like any other port.
+set block [ord::get_db_block]
+set ends {}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set nearest [lindex [lsort -real -index 1 [lmap flop $flops {
+        list $flop [expr {hypot([lindex $flop 1] - $pin_x, [lindex $flop 2] - $pin_y)}]
+    }]] 0 0]
+    lappend ends $nearest
+    set flops [lsearch -all -inline -not -exact $flops $nearest]
+}
+
 # Cut the partition into four strips, one chain each
 # Each chain climbs its strip from the scan pins on the south edge in rows of
 # 5 um, so consecutive flops sit one or two rows apart.
 set strips [split_even [lsort -real -index 1 $flops] 4]
 set chain 0
 foreach strip $strips {
-    stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" [snake $strip y increasing 5.0]
+    set elements [snake $strip y increasing 5.0]
+    lappend elements [lindex $ends $chain]
+    stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements
     incr chain
 }
 
