@@ -100,7 +100,9 @@ Clocks
 
 The two clocks are asynchronous. Every crossing is a two-flop synchronizer on a handshake level, with the data held stable in a holding register while the handshake is open. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Timing is closed at SS (0.63 V, 100 C) with 5% derates early and late, and hold also at FF. The SRAMs have only a typical view, so their delays are derated by 10%.
 
-The top's ``core_clk`` tree is a trunk along the north corridor with taps over each partition's clock pin, the stations and the top logic. Each partition clock pin is driven early by the partition's own insertion delay, taken from its routed timing view, so that registers of both levels align. Inside ``run_reader`` the SRAM clock pins are driven about 40 ps ahead of the registers that drive their inputs, which meets the SRAMs' hold with few buffers.
+At the top, the tree builder clocks the top's own registers, and the six partition clock pins hang on a trunk of its own. The trunk starts under the ``core_clk`` pin and runs west and east along the north corridor on repeaters half a partition pitch apart, and a tap buffer over each partition's clock pin (the centre of its north edge) drives that pin alone. The trunk is balanced against the partition's insertion delay, read from its routed slow view, so each pin is due that delay ahead of the mean arrival at the top's registers. Where a far partition would be late, the whole top tree is delayed by a chain of buffers at its root, and the nearer taps get chains of their own. Skew and insertion delay are measured flat across both levels by the flat timing script.
+
+Inside ``run_reader`` the four SRAM clock pins leave the tree before it is built. Afterwards each gets a buffer at its pin, driven from a buffer at their centre, and that from a feed buffer hung on the ungated tree net that brings the SRAM clocks nearest 40 ps ahead of the mean arrival at the registers that drive the SRAM inputs. This meets the SRAMs' 50 ps hold with few buffers, and the read path gains the same time.
 
 Resets
 ~~~~~~
@@ -110,14 +112,23 @@ Each reset input feeds a two-flop synchronizer in its own domain, asserted async
 Scan
 ~~~~
 
-Scan is full scan, with every clock gate's test enable on ``scan_en``. ``run_reader`` has 4 chains. ``nancy_cmu`` has 9 chains on its south edge: chains 0 to 7 on ``core_clk``, each the top's own segment followed by three partition chains, and chain 8 on ``ring_clk``. No chain mixes clocks or ends on a synchronizer's first stage. The synchronizer flops are the only flops outside the chains.
+Scan is full scan, with every clock gate's test enable on ``scan_en``. ``run_reader`` has 4 chains. ``nancy_cmu`` has 9 chains on its south edge: chains 0 to 7 on ``core_clk``, each the top's own segment followed by three partition chains, and chain 8 on ``ring_clk``. No chain mixes clocks or ends on a synchronizer's first stage. The reset synchronizer flops are the only flops outside the chains.
+
+Synthesis maps every register to a plain flop. After the floorplan each is replaced by the ASAP7 scan flop of the same drive (``SDFHx1`` to ``x3``, which has only an inverted output, so every stage inverts), and after global placement the chains are stitched by location:
+
+* In ``run_reader`` the flops are cut into four strips by x, and each chain climbs its strip from the south edge in rows of 5 um. The flop nearest each ``scan_out`` pin is kept for the end of that chain, because it drives the port directly and must meet the port budget in functional mode.
+* At the top the ``core_clk`` flops are split at their median x. Chains 0 to 3 take the western half in four bands by height, each walked westward from the scan pins under the top logic, then run through ``u_run0``, ``u_run1`` and ``u_run2``. Chains 4 to 7 do the same eastward through ``u_run5``, ``u_run4`` and ``u_run3``, so every chain ends next to the top logic. Each bit synchronizer's two stages stay adjacent, so the first stage feeds only the second.
+
+The flow reads an implementation SDC in which ``scan_en`` is free and its setup dropped, so the scan paths from QN to SI get hold repair at both corners. The sign-off SDCs hold ``scan_en`` at 0 in functional mode and at 1 in shift mode.
 
 Floorplan
 ---------
 
-The die is a strip of 1,106.1 x 167.4 um (6.6:1). From south to north it holds the south corridor (17 um), the partition row (132 um) and the north corridor (16.2 um). From west to east it holds a west station strip (12 um), ``u_run0``, ``u_run1``, ``u_run2``, the top logic (80 um), ``u_run3``, ``u_run4``, ``u_run5`` and an east station strip (12 um). Plain channels between neighbouring partitions are 12 um. ``u_run0`` to ``u_run2`` are placed R0 and ``u_run3`` to ``u_run5`` MY, so every inner edge faces the top logic.
+The die is a strip of 1,126.1 x 176.0 um (6.4:1). From south to north it holds the south corridor (17 um), the partition row (140.64 um) and the north corridor (16.2 um). From west to east it holds a west station strip (12 um), ``u_run0``, ``u_run1``, ``u_run2``, the top logic (100 um), ``u_run3``, ``u_run4``, ``u_run5`` and an east station strip (12 um). Plain channels between neighbouring partitions are 12 um. ``u_run0`` to ``u_run2`` are placed R0 and ``u_run3`` to ``u_run5`` MY, so every inner edge faces the top logic.
 
-The width follows from the partition outline (below) and from the top's own logic. The first plan had a 40 um top-logic strip, but the top synthesized to about 6,500 um2 of cells after placement, which at 60% density needs about 80 um of the 132 um row. The run records give the figures.
+The width follows from the partition outline (below) and from the top's own logic. The first plan had a 40 um top-logic strip, but the top synthesized to about 6,500 um2 of cells after placement, and scan flops and repair take it to about 8,000 um2. At 60% density that needs about 100 um of the row, and a narrower strip spills the top logic into the corridors, where the block builder once took the north corridor over ``u_run3`` to ``u_run5``. The run records give the figures.
+
+The stations' port registers must stand next to their pins, because the west budget leaves about 360 ps between pin and register. After global placement the flow pulls the register behind every ``fill_*`` and ``out_*`` port, with the buffers and the reset gate between them, to 3 um inside its pin, and detailed placement legalizes them there.
 
 Partition
 ~~~~~~~~~
@@ -143,7 +154,7 @@ The master is drawn with its outer edge west and its inner edge east. Its four S
      - M5
      - ``scan_en``, ``scan_in``, ``scan_out``
 
-The partition is sized for 54% utilization, counted as standard cells, taps and macros over the core. The first synthesis gave 4,679 um2 of standard cells, 70 um2 of taps and 6,224 um2 of SRAMs, so a core 129.87 um high must be 156.5 um wide. The outline is 158.652 x 132 um (core 156.49 x 129.87 um). The planned 142 um width would have given 61%. Clock tree, scan and hold repair will add area, and the outline is redone from the routed partition.
+The partition is sized for 54% utilization, counted as standard cells, taps and macros over the core. The first synthesis gave 4,679 um2 of standard cells, 70 um2 of taps and 6,224 um2 of SRAMs, so a core 129.87 um high had to be 156.5 um wide, and the first outline was 158.652 x 132 um. Scan flops (0.07 um2 more each), the clock tree and about 6,500 hold buffers then took the cells to about 5,500 um2, so the outline grew to 158.652 x 140.64 um (core 156.49 x 138.51 um), which holds 54.4% after the clock tree. The planned 142 um width would have given 61% before scan.
 
 Layers
 ~~~~~~
@@ -241,7 +252,7 @@ Every ``run_reader`` port except the clock is registered next to its pin, so the
      - 0.5 x 10,000
      - 5,000 ps
 
-The scan enable is budgeted like the other ports in functional mode. It fans out to every clock gate and, once scan is inserted, to every scan flop, so it will need a distribution of its own before the chains are stitched.
+The scan enable is held at 0 in functional mode and timed in shift mode. It fans out to every scan flop and clock gate, and the flow buffers it like any other high-fanout net.
 
 Power
 -----

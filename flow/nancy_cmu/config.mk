@@ -68,6 +68,7 @@ export PRE_CTS_TCL = $(level_dir)/clock_prepare.tcl
 export POST_CTS_TCL = $(level_dir)/clock.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_timing.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Final report

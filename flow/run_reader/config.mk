@@ -60,4 +60,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(level_dir)/clock.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_timing.tcl
 export SKIP_REPORT_METRICS = 1
