@@ -29,13 +29,15 @@ if {$insertion eq ""} {
 puts [format "clock: partition insertion delay %.1f ps" $insertion]
 
 # Place a buffer on a net, in microns
+# Its output net takes the buffer's name with _out, since Verilog allows no
+# net and instance of one name.
 proc add_buffer {name master x y input_net} {
     global block db
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output

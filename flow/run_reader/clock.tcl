@@ -30,6 +30,8 @@ set target [expr {[mean_arrival $driver_clocks] - 40.0}]
 puts [format "clock: %d registers drive the SRAMs, SRAM clock target %.1f ps" [llength $driver_clocks] $target]
 
 # Buffer the SRAM clocks
+# Each buffer's output net takes its name with _out, since Verilog allows no
+# net and instance of one name.
 # Each SRAM clock pin loads about 30 fF, so each gets a buffer at its pin,
 # and one buffer at their centre drives the four. The feed buffer ahead of
 # them is moved halfway to the source net's driver at each trial, so that no
@@ -51,7 +53,7 @@ foreach name $::sram_clock_pins {
     set leaf [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] sram_clock_leaf_$index]
     $leaf setLocation $pin_x $pin_y
     $leaf setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $block sram_clock_leaf_$index]
+    set leaf_net [odb::dbNet_create $block sram_clock_leaf_${index}_out]
     $leaf_net setSigType CLOCK
     [$leaf findITerm Y] connect $leaf_net
     $iterm connect $leaf_net
@@ -67,7 +69,7 @@ $buffer setPlacementStatus PLACED
 [$buffer findITerm Y] connect $sram_net
 set feed [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] sram_clock_feed]
 $feed setPlacementStatus PLACED
-set feed_net [odb::dbNet_create $block sram_clock_feed]
+set feed_net [odb::dbNet_create $block sram_clock_feed_out]
 $feed_net setSigType CLOCK
 [$feed findITerm Y] connect $feed_net
 [$buffer findITerm A] connect $feed_net
