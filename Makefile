@@ -37,8 +37,10 @@ route_inputs = $(common_inputs) flow/lib/route_timing.tcl
 final_inputs = $(common_inputs)
 abstract_inputs = $(common_inputs) flow/lib/abstract.tcl
 
-# Start the top's floorplan from the partition's views
-nancy_cmu_floorplan_after = $(BUILD)/run_reader/keys/abstract
+# Start the top from the partition's views
+# The synthesized database already holds the partition's LEF, so a new
+# abstract reruns the top from synthesis.
+nancy_cmu_synth_after = $(BUILD)/run_reader/keys/abstract
 
 # Write a stage key from the hash of its inputs and of the keys before it
 # The file is rewritten only when its content changes, so a fresh checkout
@@ -70,11 +72,11 @@ $(1)-cts: $(BUILD)/$(1)/results/4_cts.odb
 $(1)-route: $(BUILD)/$(1)/results/5_route.odb
 $(1)-final: $(BUILD)/$(1)/results/6_final.gds
 
-$(BUILD)/$(1)/keys/synth: FORCE
-	$$(call write_key,$$(call synth_inputs,$(1)))
+$(BUILD)/$(1)/keys/synth: $$($(1)_synth_after) FORCE
+	$$(call write_key,$$(call synth_inputs,$(1)),$$($(1)_synth_after))
 
-$(BUILD)/$(1)/keys/floorplan: $(BUILD)/$(1)/keys/synth $$($(1)_floorplan_after) FORCE
-	$$(call write_key,$$(call floorplan_inputs,$(1)),$(BUILD)/$(1)/keys/synth $$($(1)_floorplan_after))
+$(BUILD)/$(1)/keys/floorplan: $(BUILD)/$(1)/keys/synth FORCE
+	$$(call write_key,$$(call floorplan_inputs,$(1)),$(BUILD)/$(1)/keys/synth)
 
 $(BUILD)/$(1)/keys/place: $(BUILD)/$(1)/keys/floorplan FORCE
 	$$(call write_key,$$(call place_inputs,$(1)),$(BUILD)/$(1)/keys/floorplan)

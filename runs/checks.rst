@@ -22,7 +22,11 @@ Floorplan and scan targets
     FAIL: 1 outer pins are not level with their inner partners
     Floorplan check: 4 failed
 
-The chains are not stitched yet, so the scan part checks only the declared ports.
+The check also traces each of the four chains from its ``scan_in`` pin through SI and QN, and through any buffers on the way, to its ``scan_out`` pin, and fails on a fork, a dead end, or a scan flop that no chain reaches. The fault script now also cuts the SI pin of the hundredth flop of chain 2. On the placed partition of commit ``835289f`` the good database passes and the damaged copy fails::
+
+    ok    4 chains stitched through all 4920 flops
+    FAIL: chain 2 from scan_in[2] ends at a dead end at net outer_head_entry\[34\] after 99 flops
+    Floorplan check: 5 failed
 
 Flow checks after placement
 ---------------------------
@@ -33,3 +37,53 @@ Hop rate in the testbench
 -------------------------
 
 The ``hop`` run fails when all keys in run 0 cross the hops at fewer than 0.85 entries a cycle. With the hop buffer's ready rule limited to three entries, in a scratch copy of the RTL, it reported 0.599 and failed. See the testbench record.
+
+Netlist checks
+--------------
+
+``scripts/scan_shift.py`` traces every chain of a netlist and shifts a pseudo-random pattern through all of them at once, in Verilator or in Icarus. ``scripts/reset_xcheck.py`` runs Icarus from an unknown start with both clocks stopped in reset, then releases the resets and checks that no control output is unknown. ``scripts/latency.py`` measures the fill latency of every run and the output latency in Verilator. Each was run on the scanned netlists of the placed levels, and once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - scan shift, structure
+     - ``tests/cases/scan_cut_si.sed`` applied to ``tests/cases/scan_small_run_reader.v``
+     - ``chain 1: broken, the chain reaches tie_low (TIELOx1_ASAP7_75t_L) pin L``, exit 1
+   * - scan shift, simulation
+     - ``--break-chain 5`` on the top's scanned netlist (one SI left open in a copy)
+     - ``scan: chain 5: scan_out is 0 after edge 4930, expected 1``
+   * - four-state reset
+     - ``--open-gate fill_tready`` (the reset input of that gate tied high in a copy), and ``tests/cases/reset_xcheck_ungated.v``
+     - ``resets asserted, clocks stopped: fill_tready x`` then ``reset xcheck: FAIL``
+   * - latencies
+     - ``--extra-stages 3`` (three registers ahead of ``u_run5``'s fill pins in a copy)
+     - ``run 5  640  7  7  6  FAIL``
+
+The bad inputs of the reset and latency checks on the full netlists are written by the scripts' test modes, because the net names change from one netlist to the next.
+
+Static checks
+-------------
+
+``scripts/utilization.tcl`` fails when the partition's cells, taps and macros cover more or less than 54% of its core by over one point. ``scripts/vt_mix.tcl`` fails when SLVT cells are over 32% of a level or of the whole design with the partition counted six times. ``scripts/flat_timing.tcl`` fails on a missing file, a SPEF that leaves drivers unannotated, or a negative slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - utilization
+     - ``tests/cases/utilization_overfull.tcl`` (900 um2 of buffers added to a copy)
+     - ``FAIL: utilization 57.03% is more than 1.0 point from 54.0%``
+   * - Vt mix
+     - ``tests/cases/vt_mix_partition.v`` and ``tests/cases/vt_mix_top.v``
+     - ``FAIL: run_reader has 57.14% SLVT cells, above 32%``
+   * - flat timing, parasitics
+     - ``tests/cases/flat_timing_partial.spef``
+     - ``FAIL: 41733 drivers of nancy_cmu SPEF lack parasitics``
+   * - flat timing, slack
+     - ``tests/cases/flat_timing_tight.sdc`` (900 ps of setup uncertainty)
+     - ``FAIL: setup core_clk: 29206 endpoints, worst -637.5 ps``

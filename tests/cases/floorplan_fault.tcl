@@ -24,4 +24,18 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]
 puts "moved inner_valid up by [expr {$shift / 1000.0}] um"
 
+# Cut chain 2 at its hundredth flop
+set net [[$block findBTerm "scan_in\[2\]"] getNet]
+for {set step 0} {$step < 100} {incr step} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            set flop [$iterm getInst]
+            break
+        }
+    }
+    set net [[$flop findITerm QN] getNet]
+}
+[$flop findITerm SI] disconnect
+puts "cut SI of [$flop getName] on chain 2"
+
 write_db $::env(CHECK_ODB)
