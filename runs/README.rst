@@ -77,6 +77,36 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - not routed
      - not routed
      - 185,167
+   * - r04
+     - ``d7685bf``
+     - run_reader
+     - clock tree (136.32 um outline)
+     - -63.9 (clock gate enable)
+     - -63.9
+     - 7,327 buffers, 56.4%
+     - not routed
+     - not routed
+     - 21,628
+   * - r04
+     - ``9fe8f57``
+     - nancy_cmu
+     - placement, trial on placed views
+     - -27.3
+     - -95.9
+     - not run
+     - not routed
+     - not routed
+     - 198,245
+   * - r05
+     - ``1bf15bd``
+     - run_reader
+     - detailed routing
+     - -34.9 (flow, global route)
+     - -39.1
+     - -70.0 (flow, global route)
+     - 0
+     - 2 router markers
+     - 22,313 (54.4%)
 
 Records
 -------
@@ -85,3 +115,5 @@ Records
 * `r02 and r03: entry buffer depth, top-logic strip and scan enable <r02_depth_and_strip.rst>`_
 * `Testbench and mutants at the trial netlist <bench_trial.rst>`_
 * `Project checks seen to fail <checks.rst>`_
+* `r04: scan, clock trees and the first routing of run_reader <r04_scan_and_clocks.rst>`_
+* `r05: run_reader routed <r05_partition_route.rst>`_

@@ -2,28 +2,30 @@
 
 nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controller, in ASAP7 at 900 MHz. It takes six sorted runs of 4 KiB data blocks from one 256-bit fill stream, merges them by key, keeps the versions that live snapshots can still see, drops bottommost tombstones, and writes new prefix-compressed data blocks with restart points, fence keys and a CRC32C to the flash write path. It is built as six placements of one hardened partition, `run_reader` (CRC check, double buffer of four 64 x 256 SRAMs, entry decoder and one merge node each), around the top logic of `nancy_cmu` (root merge node, version filter, block builder, stations and control ring node), in a strip of about 6:1.
 
-![nancy_cmu after placement: six run_reader partitions and the top logic](runs/pictures/nancy_cmu_place.png)
+![run_reader routed: four SRAMs in the outer south corner, decoder and merge node along the inner edge](runs/pictures/run_reader_route.png)
 
-The design is **not signed off**. It stands at the trial netlist: full RTL of both levels, testbench and model, both levels synthesized and placed at 1.111 ns. Scan insertion, clock trees, routing and GDS are the next stage, and `signoff run` has only been run with `--only` and `--early`.
+The design is **not signed off**. `run_reader` is scanned, clocked, routed and streamed to GDS by `make run_reader-final`, with two router markers left on M4 at SRAM pins. Its full `signoff run` had passed 15 checks and failed two (slew and setup and hold slack) when this was written, and the misses stand in `signoff/pending`. The top has been scanned, placed and clocked only in trials against the placed partition's views, and is not routed yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | placed with ideal clocks: run_reader WNS +53.7 ps, nancy_cmu WNS +5.3 ps, TNS 0 at both | r03, commit `9924ba7` |
-| hold at SS and FF | met | not analyzed (no clock tree yet) | |
-| sustained rate | at least 0.85 input entries a cycle | 0.989 at `ENTRY_BUFFER_DEPTH` = 2 | bench `+test=workload`, commit `9e22acd` |
+| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader routed, sign-off: -73.5 ps, 58 endpoints (decoder aligner). nancy_cmu placed in a trial with ideal clocks: -27.3 ps on the reset bound, since fixed in the SDC | r05, r04 |
+| hold at SS and FF | met | run_reader routed, sign-off: -0.9 ps at SS, -60.3 ps at FF (outer stream inputs, 192 endpoints) | r05 |
+| sustained rate | at least 0.85 input entries a cycle | 0.989 at `ENTRY_BUFFER_DEPTH` = 2 | bench `+test=workload`, commit `9fe8f57` |
 | one run alone through every hop | one entry a cycle | 0.969 | bench `+test=hop`, commit `9e22acd` |
-| fill latency | 6 cycles | 3 (runs 0 to 2) and 4 (runs 3 to 5) by construction, not yet measured in netlist simulation | |
-| output latency | 4 cycles | 2 by construction, not yet measured in netlist simulation | |
-| partition utilization | 54% | 53% after placement, outline 158.652 x 132 um | r03 |
-| die | a strip of about 6:1 | 1,106.1 x 167.4 um (6.6:1) | r03 |
-| partition cells | about 23,000 | 33,563 synthesized at depth 2, the accepted depth nearest the estimate | r03 |
-| top cells | about 15,000 | 41,454 synthesized | r03 |
-| SLVT share | at most 32% of cells | 0% (LVT only so far) | r03 |
-| static IR drop | 1.0% partition, 2.0% top | not measured yet | |
-| DRC, LVS, antennas | clean | not routed yet | |
-| mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 16, run_reader 28 and 19 | commit `9e22acd` |
+| fill latency | 6 cycles | 3 (runs 0 to 2) and 4 (runs 3 to 5, `u_run5` included), in simulation of the scanned netlists | `scripts/latency.py`, commit `835289f` |
+| output latency | 4 cycles | 2, in simulation of the scanned netlists | `scripts/latency.py`, commit `835289f` |
+| partition utilization | 54% | 54.4% after the clock tree and 55.2% routed, outline 158.652 x 140.64 um | r04, r05 |
+| die | a strip of about 6:1 | 1,126.1 x 176.0 um (6.4:1) | r04 |
+| partition cells | about 23,000 | 33,563 synthesized at depth 2, the accepted depth nearest the estimate; 41,491 after scan, clock tree and 6,477 hold buffers | r04 |
+| top cells | about 15,000 | 41,454 synthesized, 55,035 placed with scan | r04 |
+| SLVT share | at most 32% of cells | 0% (LVT only) | `scripts/vt_mix.tcl` on the scanned netlists |
+| static IR drop | 1.0% partition, 2.0% top | not measured yet (the partition's sign-off run had not reached it) | r05 |
+| DRC, LVS, antennas | clean | run_reader: LVS passes; two router markers (M4 spacing at SRAM pins); the kit has no antenna rules; DRC had not printed | r05 |
+| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the routed netlist; 8 x about 4,926 and 1 x 498 on the top's scanned netlist | `scripts/scan_shift.py`, r05 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
+| mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 16, run_reader 28 and 19 | CI, commit `cc7faf4` |
 
 ## Layout of the repository
 
@@ -38,7 +40,7 @@ The design is **not signed off**. It stands at the trial netlist: full RTL of bo
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
 | `flow/` | Tcl flow library and each level's setup, floorplan, power grid and clock files |
 | `designs/`, `signoff/` | sign-off configurations, with the specification's limits |
-| `scripts/` | floorplan and scan target check, layout picture |
+| `scripts/` | floorplan and scan target check, netlist checks (scan shift, four-state reset, latencies), utilization, Vt mix, flat timing, bump feed points, layout picture |
 | `runs/` | table of runs, run records and pictures |
 
 ## Tools
@@ -49,17 +51,17 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 
     make ci
 
-This is what continuous integration runs. It checks the model, that the bench cases match their generator, the testbench and its mutants at both levels with `signoff run --only lock,design,bench,mutants`, the flow of `run_reader` through global placement, `signoff run --early` on the placed `run_reader` and on the synthesized `nancy_cmu`, and the floorplan and scan targets.
+This is what continuous integration runs. It checks the model, that the bench cases match their generator, the testbench, its coverage and its mutants at both levels with `signoff run --only lock,design,bench,mutants,coverage`, the flow of `run_reader` through global placement with scan stitched, `signoff run --early` on the placed `run_reader` and on the synthesized `nancy_cmu`, and the floorplan and scan targets.
 
-`make place` builds both levels through placement, and `make run_reader-place` or `make nancy_cmu-place` one of them. Results go under `build/`.
+`make final` builds both levels to GDS, and `make run_reader-final` or `make nancy_cmu-final` one of them, through the stages `synth`, `floorplan`, `place`, `cts`, `route` and `final`. Each stage is redone only when the content of its inputs changes. `make handoff` collects the views of each level (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC) under `build/handoff/`. `make signoff` runs `signoff run` at both levels and then `make checks`, the project's own checks: utilization, Vt mix, scan shift through every chain, the four-state reset simulation, both latencies in netlist simulation, and flat timing across both levels. Results go under `build/`.
 
 ## Open items
 
 Each item below is work that has not been done or a target that is not met yet. The run records give the figures.
 
-- Scan insertion, clock trees (with the SRAM clocks ahead of their drivers in `run_reader` and a trunk with partition taps at the top), routing, GDS and a full `signoff run` at both levels have not been run.
-- The block builder is placed in the north corridor above `u_run3` to `u_run5` rather than in the top-logic strip next to the output path. It needs a fence before clock tree synthesis.
-- Both levels synthesize well above the estimates: the partition at 33,563 cells against 23,000 and the top at 41,454 against 15,000 (decoder aligner, block packer, five-entry hop buffers, CRC steps). Both stay under the sign-off size bar of 1.5 times the locked cell counts.
-- `scan_en` is held low in functional mode. Once scan is inserted it reaches every flop, and it will need a buffered distribution timed in shift mode.
-- Fill and output latencies are counted from the RTL, not yet measured in netlist simulation. The four-state reset simulation, scan shift simulation, flat timing across the levels, the Vt mix and the IR drop are not written yet.
+- The top has not been routed. Its clock trunk, port-register placement and scan chains ran only in trials against the placed partition's views, so no top-level or flat figure comes from extracted parasitics yet, and neither `signoff run` at the top nor flat timing has been run.
+- The misses of the partition's `signoff run` stand in `signoff/pending` with their figures.
+- The partition's outer stream inputs need about 70 ps of hold padding after global routing, because their registers at the west edge see the clock later than the registers' mean, from which the port delays count. The repair could not close all of them within its margin.
+- Both levels are well above the cell estimates: the partition at 33,563 cells synthesized against 23,000, the top at 41,454 against 15,000 (decoder aligner, block packer, five-entry hop buffers, CRC steps), and the partition's hold repair adds about 6,500 buffers, most on the scan paths.
+- The SRAM clocks lead the registers that drive them by about 27 ps rather than the planned 40, because the tree offers no ungated net nearer the target.
 - Mutant survivors that no input at the ports can show are listed in the testbench record of the run records.
