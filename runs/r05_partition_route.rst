@@ -56,16 +56,24 @@ Sign-off
             fail setup/func/SS: -0.073501 ns (at least 0), u_decoder/window_position[3]$_SDFFE_PN0P_/QN to u_decoder/head_suffix[144]$_DFF_P_/D; 58 of 10914 endpoints miss, by 1.119 ns in all
             fail hold/func/FF: -0.06031 ns (at least 0), outer_entry[31] to u_outer/in_entry[31]$_DFF_P_/D; 192 of 10914 endpoints miss, by 2.754 ns in all
 
-The causes, as read from the reports:
+The clocks check failed later, on the same input registers:
+
+::
+
+    FAIL  clocks       5 of 10 items passed, 1160 s
+            fail port_skew/func/SS/core_clk: 0.11512 ns (at most 0.05555), u_outer/in_entry[86]$_DFF_P_/CLK at 0.4234, mean 0.3083; 40 of 891 port registers over
+            fail slew/func/TT: 73.082 ps (at most 60), u_outer/in_entry[76]$_DFF_P_/CLK; 13 of 4920 pins over
+
+and constrained, sdc and rtl passed. The causes, as read from the reports:
 
 * The slew misses are on the read data of the SRAMs, whose outputs drive the read multiplexer in ``u_buffer`` with no buffer, and the repair does not size a macro's output.
 * The scan outputs are driven straight by the last flop of each chain. The flow buffers the ports before global placement, when ``scan_out`` was still tied low, and the chains are stitched after it.
 * The setup miss is the decoder's window position fanning out into the byte aligner, with 202 ps on one long wire, captured on the decoder's gated head clock 78 ps earlier than the launch.
-* The hold misses are the outer stream inputs of the previous section, 60 ps at FF against the registers' mean arrival.
+* The hold misses, the port skew and the clock slew all come from the outer stream's input registers at the west edge, which hang on a late, heavily loaded leaf of the tree, 115 ps after the registers' mean arrival at SS. The port delays count from that mean, so those inputs need hold padding, and the padding is what global routing could not finish.
 
-The drc, routing, ir, clocks, gatesim, rtl and mutants checks and the verdict had not printed yet. The project's own utilization check fails on the routed database at 55.16% (54% plus or minus one point), after the 1,249 hold buffers of global routing, and the scan shift through all four chains of the final netlist passes (4 x 1,230 flops).
+The drc, routing, ir, gatesim and mutants checks and the verdict had not printed yet. The project's own utilization check fails on the routed database at 55.16% (54% plus or minus one point), after the 1,249 hold buffers of global routing, and the scan shift through all four chains of the final netlist passes (4 x 1,230 flops).
 
 Next
 ----
 
-The next run buffers the SRAM read data and the scan outputs, and fixes the decoder path and the input hold by an ECO on this database before the partition's views go to the top.
+The next run gives the outer stream's input registers a leaf of their own in the clock tree, buffers the SRAM read data and the scan outputs, and fixes the decoder path by an ECO on the routed database before the partition's views go to the top.

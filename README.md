@@ -4,7 +4,7 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![run_reader routed: four SRAMs in the outer south corner, decoder and merge node along the inner edge](runs/pictures/run_reader_route.png)
 
-The design is **not signed off**. `run_reader` is scanned, clocked, routed and streamed to GDS by `make run_reader-final`, with two router markers left on M4 at SRAM pins. Its full `signoff run` had passed 15 checks and failed two (slew and setup and hold slack) when this was written, and the misses stand in `signoff/pending`. The top has been scanned, placed and clocked only in trials against the placed partition's views, and is not routed yet.
+The design is **not signed off**. `run_reader` is scanned, clocked, routed and streamed to GDS by `make run_reader-final`, with two router markers left on M4 at SRAM pins. Its full `signoff run` had passed 18 checks and failed three (electrical, slack and clocks) when this was written, and the misses stand in `signoff/pending`. The top has been scanned, placed and clocked only in trials against the placed partition's views, and is not routed yet.
 
 ## Targets and results
 
