@@ -45,7 +45,7 @@ Most of the first iteration's markers were end-of-line keep-outs and shorts on M
 Sign-off
 --------
 
-``signoff run signoff/run_reader.toml`` was started on the routed database of this run, with every check. These checks had passed when the record was written: lock, placement, size, structure, grid, macros, design, crossings, parasitics, corners, lvs, equiv (compared with ``scan_en`` at 0), bench, power and coverage. Two had failed:
+``signoff run signoff/run_reader.toml`` ran on the routed database of this run, with every check, in 22 minutes. Lock, placement, size, structure, grid, macros, design, crossings, parasitics, corners, lvs, equiv (compared with ``scan_en`` at 0), bench, power and coverage passed first. Two checks failed early:
 
 ::
 
@@ -71,7 +71,17 @@ and constrained, sdc and rtl passed. The causes, as read from the reports:
 * The setup miss is the decoder's window position fanning out into the byte aligner, with 202 ps on one long wire, captured on the decoder's gated head clock 78 ps earlier than the launch.
 * The hold misses, the port skew and the clock slew all come from the outer stream's input registers at the west edge, which hang on a late, heavily loaded leaf of the tree, 115 ps after the registers' mean arrival at SS. The port delays count from that mean, so those inputs need hold padding, and the padding is what global routing could not finish.
 
-The drc, routing, ir, gatesim and mutants checks and the verdict had not printed yet. The project's own utilization check fails on the routed database at 55.16% (54% plus or minus one point), after the 1,249 hold buffers of global routing, and the scan shift through all four chains of the final netlist passes (4 x 1,230 flops).
+The run ended with this verdict:
+
+::
+
+    FAIL  routing      5 of 6 items passed, 1319 s
+            fail rules/Metal_Spacing/M4: 2 in .../routing/violations.txt: inst:u_buffer/g_macro[0].u_sram/u_macro and u_buffer/macro_data[512] at 34.312 47.928 um, ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for run_reader: run once with --record, and commit it
+    SIGNOFF FAIL run_reader (not signed off): 23 passed; failed: routing, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+drc, ir, gatesim, mutants and exceptions passed as well. Figures of the run: power 21.2 mW, static drop 0.56% (3.9 mV, against the partition's 1.0%), clock latency 308 ps and skew 159 ps at SS, 43,426 placed cells, 55.16% utilization, wire length 363,000 um. The mutants left three survivors, within the bars. The project's own utilization check fails on the routed database at 55.16% (54% plus or minus one point), after the 1,249 hold buffers of global routing, and the scan shift through all four chains of the final netlist passes (4 x 1,230 flops). Every miss stands in ``signoff/pending`` with its cause.
 
 Next
 ----

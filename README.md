@@ -4,7 +4,7 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![run_reader routed: four SRAMs in the outer south corner, decoder and merge node along the inner edge](runs/pictures/run_reader_route.png)
 
-The design is **not signed off**. `run_reader` is scanned, clocked, routed and streamed to GDS by `make run_reader-final`, with two router markers left on M4 at SRAM pins. Its full `signoff run` had passed 18 checks and failed three (electrical, slack and clocks) when this was written, and the misses stand in `signoff/pending`. The top has been scanned, placed and clocked only in trials against the placed partition's views, and is not routed yet.
+The design is **not signed off**. `run_reader` is scanned, clocked, routed and streamed to GDS by `make run_reader-final`, with two router markers left on M4 at SRAM pins. Its full `signoff run` ended SIGNOFF FAIL with 23 checks passed (DRC, LVS, equivalence, IR drop, power, gate-level simulation, mutants and coverage among them) and five failed (routing, slack, clocks, electrical and the run record), and each miss stands in `signoff/pending`. The top has been scanned, placed and clocked only in trials against the placed partition's views, and is not routed yet.
 
 ## Targets and results
 
@@ -21,8 +21,8 @@ The design is **not signed off**. `run_reader` is scanned, clocked, routed and s
 | partition cells | about 23,000 | 33,563 synthesized at depth 2, the accepted depth nearest the estimate; 41,491 after scan, clock tree and 6,477 hold buffers | r04 |
 | top cells | about 15,000 | 41,454 synthesized, 55,035 placed with scan | r04 |
 | SLVT share | at most 32% of cells | 0% (LVT only) | `scripts/vt_mix.tcl` on the scanned netlists |
-| static IR drop | 1.0% partition, 2.0% top | not measured yet (the partition's sign-off run had not reached it) | r05 |
-| DRC, LVS, antennas | clean | run_reader: LVS passes; two router markers (M4 spacing at SRAM pins); the kit has no antenna rules; DRC had not printed | r05 |
+| static IR drop | 1.0% partition, 2.0% top | run_reader 0.56% (3.9 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model; top not routed | r05 |
+| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass; the router's checker finds two M4 spacing markers at SRAM pins; the kit has no antenna rules | r05 |
 | scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the routed netlist; 8 x about 4,926 and 1 x 498 on the top's scanned netlist | `scripts/scan_shift.py`, r05 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
 | mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 16, run_reader 28 and 19 | CI, commit `cc7faf4` |
