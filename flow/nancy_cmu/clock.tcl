@@ -32,8 +32,8 @@ puts [format "clock: partition insertion delay %.1f ps" $insertion]
 # Its output net takes the buffer's name with _out, since Verilog allows no
 # net and instance of one name.
 proc add_buffer {name master x y input_net} {
-    global block db
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
