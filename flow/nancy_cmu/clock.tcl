@@ -45,6 +45,93 @@ foreach inst [$block getInsts] {
 global_connect
 estimate_parasitics -placement
 
+# Insert a chain of delay buffers ahead of a clock pin
+proc insert_delay_chain {iterm count prefix} {
+    lassign [[$iterm getInst] getLocation] x y
+    set net [$iterm getNet]
+    $iterm disconnect
+    for {set i 0} {$i < $count} {incr i} {
+        set net [add_clock_buffer ${prefix}_$i BUFx2_ASAP7_75t_L [microns $x] [microns $y] $net]
+    }
+    $iterm connect $net
+}
+
+# Find the clock gate that heads a register's branch, up to its tap
+proc branch_gate {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {[string match clock_tap_* [$inst getName]] || $input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Delay the early branches of each region tap to its latest
+# The tree builder balances the branches below the clock gates against the
+# ungated registers only roughly. In r06 they arrived 80 to 170 ps apart, and
+# every short path between two of them needed hold buffers. A branch is the
+# registers below one clock gate, or the ungated registers, which the tree
+# builder puts below one head buffer. Each early branch gets a delay chain at
+# its gate's clock pin or at that head buffer's input. The chain length
+# balances the slow and the fast corner equally.
+set step [dict create WC 20.0 BC 9.0]
+set branches [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set tap [clock_tap $net]
+    if {![string match clock_tap_region_* $tap]} continue
+    set gate [branch_gate $net]
+    set head [expr {$gate eq "" ? "${tap}_out_regs" : $gate}]
+    dict lappend branches $tap $head [get_pins [$inst getName]/CLK]
+}
+dict for {tap heads} $branches {
+    set means [dict create]
+    dict for {head pins} $heads {
+        foreach corner {WC BC} {
+            dict set means $head $corner [corner_arrival $pins $corner]
+        }
+    }
+    foreach corner {WC BC} {
+        set latest($corner) [tcl::mathfunc::max {*}[lmap head [dict keys $heads] {dict get $means $head $corner}]]
+    }
+    set delayed 0
+    dict for {head pins} $heads {
+        set counts {}
+        foreach corner {WC BC} {
+            lappend counts [expr {($latest($corner) - [dict get $means $head $corner]) / [dict get $step $corner]}]
+        }
+        set count [expr {int(round(([lindex $counts 0] + [lindex $counts 1]) / 2.0))}]
+        if {$count <= 0} continue
+        if {[string match *_out_regs $head]} {
+            set net [$block findNet $head]
+            if {$net eq "NULL"} {
+                puts "clock: $tap has no head buffer for its ungated registers, left as built"
+                continue
+            }
+            set iterm [[[$net getFirstOutput] getInst] findITerm A]
+        } else {
+            set iterm [[$block findInst $head] findITerm CLK]
+        }
+        insert_delay_chain $iterm $count clock_branch_[regsub -all {[^A-Za-z0-9_]+} $head _]_delay
+        incr delayed
+    }
+    puts [format "clock: %s has %d branches, %d delayed to %.1f ps (WC), %.1f ps (BC)" \
+        $tap [dict size $heads] $delayed $latest(WC) $latest(BC)]
+}
+global_connect
+estimate_parasitics -placement
+
 # Measure each tap's registers at each corner
 # A region's registers are measured directly. A partition's registers are its
 # clock pin plus its own latency from the view of that corner.
@@ -76,7 +163,6 @@ foreach tap $taps {
 # A chain of delay buffers goes ahead of each tap buffer. Its length balances
 # the slow corner and the fast corner equally, since the trunk, the chains and
 # the partitions' trees scale differently between them.
-set step [dict create WC 20.0 BC 9.0]
 foreach corner {WC BC} {
     set latest($corner) [tcl::mathfunc::max {*}[lmap tap $taps {dict get $arrivals $tap $corner}]]
 }
@@ -87,15 +173,7 @@ foreach tap $taps {
     }
     set count [expr {int(round(([lindex $counts 0] + [lindex $counts 1]) / 2.0))}]
     if {$count <= 0} continue
-    set buffer [$block findInst clock_tap_$tap]
-    lassign [$buffer getLocation] x y
-    set input [$buffer findITerm A]
-    set net [$input getNet]
-    $input disconnect
-    for {set i 0} {$i < $count} {incr i} {
-        set net [add_clock_buffer clock_tap_${tap}_delay_$i BUFx2_ASAP7_75t_L [microns $x] [microns $y] $net]
-    }
-    $input connect $net
+    insert_delay_chain [[$block findInst clock_tap_$tap] findITerm A] $count clock_tap_${tap}_delay
     puts "clock: $tap delayed by $count buffers"
 }
 global_connect

@@ -14,6 +14,19 @@ foreach inst [block_instances] {
 }
 puts "clock_prepare: [llength [block_instances]] partition clock pins taken off core_clk"
 
+# Upsize the clock gates
+# Synthesis maps every gate to ICGx1, whose gated clock reached the first
+# buffer of its tree with 180 to 210 ps of slew at the slow corner.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster $gate_master
+        lappend gates $inst
+    }
+}
+puts "clock_prepare: [llength $gates] clock gates upsized to ICGx4"
+
 # Estimate clock wires on M5
 # The platform's clock wire estimate (51 ohm/um) is more than twice M5's.
 set_wire_rc -clock -layer M5
@@ -50,25 +63,22 @@ foreach side {west east} names {{u_run2 u_run1 u_run0} {u_run3 u_run4 u_run5}} {
 }
 
 # Move the top's sinks to the tap of the nearest trunk node
-# The top logic between the partition rows and the south corridor east of it
-# stay on the centre tap, whose tree comes down the top-logic strip, since a
-# tap in the north corridor would clock the south corridor across a
-# partition, on M7 alone. The north corridor and the station strips take the
-# node closest to them along the trunk.
+# The top-logic strip stays on the centre tap, whose tree comes down the
+# strip. Every other sink takes the node closest to it along the trunk. The
+# output station in the south corridor is the only logic under a partition,
+# so its tree crosses u_run4 once, on M7. On the centre tap its one ungated
+# register stretched the strip's tree 330 um east, and the strip's ungated
+# registers arrived 130 ps apart.
 set centre_west [microns [[[$block findInst u_run2] getBBox] xMax]]
 set centre_east [microns [[[$block findInst u_run3] getBBox] xMin]]
-set row_west [microns [[[lindex [block_instances] 0] getBBox] xMin]]
-set row_east [microns [[[lindex [block_instances] end] getBBox] xMax]]
-set row_bottom [microns [[[lindex [block_instances] 0] getBBox] yMin]]
 set region_sinks [dict create]
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[$inst getName] eq "clock_trunk_root"} continue
     lassign [$inst getLocation] x y
     set x [microns $x]
-    set south [expr {[microns $y] < $row_bottom && $x > $row_west && $x < $row_east}]
     set nearest centre
-    if {!$south && ($x < $centre_west || $x > $centre_east)} {
+    if {$x < $centre_west || $x > $centre_east} {
         set distance 1e9
         foreach node $nodes {
             lassign $node name node_x
@@ -80,15 +90,45 @@ foreach iterm [$root_net getITerms] {
     }
     dict lappend region_sinks $nearest $iterm
 }
+# Put each tap under its trunk node, or amid its sinks in the south corridor
+# A south tap takes the node's clock across the partition on one net, so the
+# tree builder puts no buffer over the partition.
+set row_bottom [microns [[[lindex [block_instances] 0] getBBox] yMin]]
+set tree_nets {}
 foreach node $nodes {
     lassign $node name x net
     if {![dict exists $region_sinks $name]} continue
     set sinks [dict get $region_sinks $name]
-    set tap [add_clock_buffer clock_tap_region_$name BUFx24_ASAP7_75t_L $x [expr {$tap_y - 4.0}] $net]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set sum_x [expr {$sum_x + [microns $sink_x]}]
+        set sum_y [expr {$sum_y + [microns $sink_y]}]
+    }
+    set y [expr {$tap_y - 4.0}]
+    if {$sum_y / [llength $sinks] < $row_bottom} {
+        set x [expr {$sum_x / [llength $sinks]}]
+        set y [expr {$sum_y / [llength $sinks]}]
+    }
+    set tap [add_clock_buffer clock_tap_region_$name BUFx24_ASAP7_75t_L $x $y $net]
     foreach iterm $sinks {
         $iterm disconnect
         $iterm connect $tap
     }
     puts "clock_prepare: [llength $sinks] sinks of core_clk on the tap at $name"
+    lappend tree_nets [$tap getName]
 }
 global_connect
+
+# Build trees below the taps and the clock gates only
+# Given no list of nets, the tree builder rebuilt the trunk as well and
+# balanced its three branches with 16 delay buffers (about 370 ps at the slow
+# corner), which every register then carried.
+foreach inst $gates {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+# The tree builder splits the names at spaces, so they go in as plain text.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+puts "clock_prepare: trees for [llength $tree_nets] clock nets"

@@ -56,23 +56,23 @@ foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
     }
 }
 
-# Keep the top logic out of the corridors over the partitions
+# Keep the top logic out of the corridors over and under the partitions
 # The global placer spreads the top logic along both corridors, toward the
 # east station and over the fill bus, and its nets then cross the partitions,
-# where only M7 runs and only vertically. The north corridor is left to the
-# fill and credit buses, and the south corridor west of the top logic to the
-# ring. The blockages are soft, so repeaters and repair buffers can still
+# where only M7 runs and only vertically. With the south corridor open east of
+# the strip, the block builder spread 500 um along it beside the output bus,
+# and global routing overflowed there. The corridors are left to the buses,
+# their stations and the ring. The blockages are soft, so place.tcl can put
+# the output station under u_run4, and repeaters and repair buffers can still
 # stand there.
 set row_y0 [dbu $row_y]
 set row_y1 [dbu [expr {$row_y + $height}]]
-foreach inst $partitions index {0 1 2 3 4 5} {
+foreach inst $partitions {
     set box [$inst getBBox]
     set blockage [odb::dbBlockage_create $block [$box xMin] $row_y1 [$box xMax] [$core yMax]]
     $blockage setSoft
-    if {$index < 3} {
-        set blockage [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] $row_y0]
-        $blockage setSoft
-    }
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] $row_y0]
+    $blockage setSoft
 }
 
 # Find free pin tracks

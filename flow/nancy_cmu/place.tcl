@@ -53,6 +53,7 @@ proc port_register_cells {bterm} {
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
+set relocated {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^(fill_|out_)} [$bterm getName]]} continue
     set cells [port_register_cells $bterm]
@@ -66,10 +67,163 @@ foreach bterm [$block getBTerms] {
     }
     foreach inst $cells {
         $inst setLocation $x $y
+        lappend relocated $inst
         incr moved
     }
 }
 puts "place: $moved port register cells pulled to their pins"
+
+# Keep the merge, filter and builder cells in the top-logic strip
+# The corridor blockages are soft, and the global placer still drew part of
+# the builder's output register 330 um east into the channels and corridors
+# beside u_run4 and u_run5, toward the output station. Those registers then
+# stretched the strip's clock tree to 800 ps. Cells outside the strip are
+# brought to its nearest edge, and detailed placement legalizes them there.
+set strip_x0 [expr {[[[$block findInst u_run2] getBBox] xMax] + [dbu 2.0]}]
+set strip_x1 [expr {[[[$block findInst u_run3] getBBox] xMin] - [dbu 2.0]}]
+set clamped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_block_builder|u_root_|u_version_filter|u_status_counters)} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $strip_x0 && $x <= $strip_x1} continue
+    $inst setLocation [expr {min(max($x, $strip_x0), $strip_x1)}] $y
+    lappend relocated $inst
+    incr clamped
+}
+puts "place: $clamped top logic cells brought back into the strip"
+
+# Put the output station in the south corridor under u_run4
+# It halves the output bus between the block builder and the east station,
+# and the corridor blockage keeps the global placer from putting it there.
+# Its cells are laid out in four rows along the corridor in name order, so
+# each bit keeps its neighbours, and detailed placement legalizes them.
+set names [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match u_output_station* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set station [lmap name $names {$block findInst $name}]
+if {[llength $station] == 0} {
+    error "place: no cells of u_output_station"
+}
+set under [[$block findInst u_run4] getBBox]
+set corridor_top [[[$block findInst u_run4] getBBox] yMin]
+set columns [expr {([llength $station] + 3) / 4}]
+set pitch_x [expr {([$under xMax] - [$under xMin] - [dbu 10.0]) / $columns}]
+set pitch_y [expr {($corridor_top - [$core yMin]) / 5}]
+set index 0
+foreach inst $station {
+    set x [expr {[$under xMin] + [dbu 5.0] + ($index / 4) * $pitch_x}]
+    set y [expr {[$core yMin] + (1 + $index % 4) * $pitch_y}]
+    $inst setLocation $x $y
+    lappend relocated $inst
+    incr index
+}
+puts "place: [llength $station] output station cells under u_run4"
+
+# Put the output credit counter in the block builder
+# Its ready output enters the builder's pop logic in the same cycle, while its
+# credit return comes registered from the east station. The global placer
+# drew it 500 um east to that register (-99.6 ps at placement).
+set builder_x 0
+set builder_y 0
+set builder 0
+foreach inst [$block getInsts] {
+    if {![string match u_block_builder/* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    incr builder_x $x
+    incr builder_y $y
+    incr builder
+}
+set counter [lmap inst [$block getInsts] {
+    expr {[string match u_output_credit* [$inst getName]] ? $inst : [continue]}
+}]
+if {$builder == 0 || [llength $counter] == 0} {
+    error "place: found $builder block builder cells and [llength $counter] output credit cells"
+}
+
+# Take the counter's own gates along
+# Synthesis flattens the counter, so its gates carry no module name. They are
+# the unnamed cells that only feed the counter, and those fed only by it.
+proc signal_nets {inst direction} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+proc only_counter {nets kind counter} {
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {$kind eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            if {[lsearch -exact $counter [$iterm getInst]] < 0} {
+                return 0
+            }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+    }
+    return 1
+}
+for {set depth 0} {$depth < 4} {incr depth} {
+    set added {}
+    foreach inst $counter {
+        foreach direction {in out} {
+            foreach net [signal_nets $inst $direction] {
+                foreach iterm [$net getITerms] {
+                    set cell [$iterm getInst]
+                    if {![regexp {^_[0-9]+_$} [$cell getName]] || [lsearch -exact $counter $cell] >= 0} continue
+                    set onward [expr {$direction eq "in" ? "out" : "in"}]
+                    if {[only_counter [signal_nets $cell $onward] $direction $counter]} {
+                        lappend added $cell
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $added] == 0} break
+    lappend counter {*}[lsort -unique $added]
+}
+foreach inst $counter {
+    $inst setLocation [expr {$builder_x / $builder}] [expr {$builder_y / $builder}]
+    lappend relocated $inst
+}
+puts "place: [llength $counter] output credit cells moved into the block builder"
+
+# Remove the placer's buffers from the nets of the moved cells
+# The timing-driven global placer buffered those nets for the cells' old
+# places, up to 500 um away. The resizer buffers them again from the new ones.
+set nets {}
+foreach inst $relocated {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+}
+set buffers [dict create]
+while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![regexp {(^|/)place[0-9]+$} $name] || [dict exists $buffers $name]} continue
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        dict set buffers $name 1
+        foreach pin {A Y} {
+            lappend nets [[$inst findITerm $pin] getNet]
+        }
+    }
+}
+if {[dict size $buffers] > 0} {
+    remove_buffers {*}[get_cells [dict keys $buffers]]
+}
+puts "place: [dict size $buffers] placer buffers removed from the nets of moved cells"
 
 # Stitch the scan chains
 source [file join [file dirname [info script]] scan.tcl]
