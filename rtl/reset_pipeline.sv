@@ -10,6 +10,10 @@ module reset_pipeline #(
 
     logic [DEPTH-1:0] stage;
 
+    // Keep each pipeline's own registers
+    // Synthesis would otherwise merge the equal pipelines of the top into one
+    // register that drives every consumer across the die in one cycle.
+    (* keep *)
     always_ff @(posedge clk) begin
         stage[0] <= reset_n_in;
         for (int i = 1; i < DEPTH; i++) begin
