@@ -43,7 +43,7 @@ Each partition holds one run. It checks every block's CRC32C, stores the block i
      - shared prefix, restarts, byte packer, trailer, fence keys, CRC32C, block close
    * - output stations
      - nancy_cmu
-     - output station in the south corridor, east FIFO and port registers
+     - output station at the strip's south-east corner, east FIFO in the south corridor, port registers
    * - ``ring_node``, ``job_control``, ``status_counters``
      - nancy_cmu
      - ring protocol, registers, start and status handshakes, counters
@@ -59,7 +59,7 @@ A fill beat is registered at the west port (edge 1). Partitions 0 to 2 register 
 Output path
 ~~~~~~~~~~~
 
-The block builder's output register drives the output station in the south corridor toward the east strip (edge 1), which drives the east station's FIFO and port registers (edge 2). The specification allows 4 cycles.
+The block builder's output register drives the output station beside it, at the south-east corner of the top-logic strip (edge 1). The station drives the east station's FIFO in the south corridor under ``u_run5`` and its port registers low on the east edge (edge 2), about 500 um away along the corridor. The specification allows 4 cycles. The first plan put the station under ``u_run4``, halfway, but the builder's output logic then reached it on repeaters over ``u_run3``, where global routing finds no track.
 
 Merge loop
 ~~~~~~~~~~
@@ -100,7 +100,7 @@ Clocks
 
 The two clocks are asynchronous. Every crossing is a two-flop synchronizer on a handshake level, with the data held stable in a holding register while the handshake is open. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Timing is closed at SS (0.63 V, 100 C) with 5% derates early and late, and hold also at FF. The SRAMs have only a typical view, so their delays are derated by 10%.
 
-At the top, ``core_clk`` is carried by a trunk of its own before the tree builder runs. The trunk starts under the ``core_clk`` pin and runs west and east along the north corridor, with a repeater halfway between partition clock pins and a node over each pin (the centre of the partition's north edge), and ends over each station strip. Every clock sink of the top (register or clock gate) in the north corridor or a station strip is moved to a tap at the trunk node nearest to it along the die. The top logic between the two partition rows and the south corridor stay on the tap under the root, whose tree comes down the top-logic strip, because a tap in the north corridor would clock the south corridor across a partition on M7 alone. The tree builder then builds a small tree under each tap and balances them. A single tree over the whole strip was tried first: it spread the top's own registers over 300 ps, since its upper branches crossed the partitions without buffers, and it reached the partitions' registers 280 ps late at FF, since its long wires scale less between corners than the partition's cells.
+At the top, ``core_clk`` is carried by a trunk of its own before the tree builder runs. The trunk starts under the ``core_clk`` pin and runs west and east along the north corridor, with a repeater halfway between partition clock pins and a node over each pin (the centre of the partition's north edge), and ends over each station strip. Every clock sink of the top (register or clock gate) outside the top-logic strip is moved to a tap at the trunk node nearest to it along the die, and the strip stays on the tap under the root, whose tree comes down the strip. A tap whose sinks lie in the south corridor (the east station's FIFO) stands amid them and is fed from the trunk root down the strip and along the corridor, with a repeater every 120 um, because a net from its trunk node would cross a partition. The tree builder then builds a tree under each tap and under each clock gate, and nowhere else (``-clk_nets``), since it otherwise rebuilds the trunk with about 370 ps of delay buffers. The clock gates are ICGx4, so each gated clock reaches its tree with a sharp edge. Before the taps are balanced, the branches under one tap (the registers of each clock gate, and the ungated registers) are delayed to the tap's latest, since the tree builder balances them only roughly. A single tree over the whole strip was tried first: it spread the top's own registers over 300 ps, since its upper branches crossed the partitions without buffers, and it reached the partitions' registers 280 ps late at FF, since its long wires scale less between corners than the partition's cells.
 
 Once the trees are built, each partition clock pin gets a tap buffer under its trunk node, and every tap, partition or top, gets a chain of delay buffers that brings its registers to the latest. A partition's registers are taken at its clock pin plus its own mean register latency, which the partition's timing view session writes for each corner (263.7 ps at SS and 176.7 ps at FF for the routed partition of run r05). The mean is used rather than the view's latest clock tree path (387 ps), because the partition's port delays count from it. The chain length is the mean of the counts that balance SS and FF, since the trunk, the chains and the partitions' trees do not scale alike between the corners. Skew and insertion delay are measured flat across both levels by the flat timing script.
 
@@ -128,7 +128,7 @@ Floorplan
 
 The die is a strip of 1,126.1 x 176.0 um (6.4:1). From south to north it holds the south corridor (17 um), the partition row (140.64 um) and the north corridor (16.2 um). From west to east it holds a west station strip (12 um), ``u_run0``, ``u_run1``, ``u_run2``, the top logic (100 um), ``u_run3``, ``u_run4``, ``u_run5`` and an east station strip (12 um). Plain channels between neighbouring partitions are 12 um. ``u_run0`` to ``u_run2`` are placed R0 and ``u_run3`` to ``u_run5`` MY, so every inner edge faces the top logic.
 
-The width follows from the partition outline (below) and from the top's own logic. The first plan had a 40 um top-logic strip, but the top synthesized to about 6,500 um2 of cells after placement, and scan flops and repair take it to about 8,000 um2. At 60% density that needs about 100 um of the row, and a narrower strip spills the top logic into the corridors, where the block builder once took the north corridor over ``u_run3`` to ``u_run5``. The run records give the figures. Even at 100 um the global placer spread the block builder and the output station along the north corridor over the eastern partitions, so soft placement blockages cover the north corridor above every partition and the south corridor under the western three. The top logic then lies in its strip and in the south corridor toward the east station, and repeaters and repair buffers can still stand in the corridors.
+The width follows from the partition outline (below) and from the top's own logic. The first plan had a 40 um top-logic strip, but the top synthesized to about 6,500 um2 of cells after placement, and scan flops and repair take it to about 8,000 um2. At 60% density that needs about 100 um of the row, and a narrower strip spills the top logic into the corridors, where the block builder once took the north corridor over ``u_run3`` to ``u_run5``. The run records give the figures. Even at 100 um the global placer spread the block builder and the output station along the corridors over and under the eastern partitions, so soft placement blockages cover both corridors along every partition. After global placement the flow brings any merge, filter or builder cell that is still outside the strip back to its edge, puts the builder's output register and the output station in the strip's south-east corner, the east station's FIFO in the corridor under ``u_run5``, and the output credit counter, whose ready feeds the builder's pop logic in the same cycle, into the builder. Repeaters and repair buffers can still stand in the corridors.
 
 The stations' port registers must stand next to their pins, because the west budget leaves about 360 ps between pin and register. After global placement the flow pulls the register behind every ``fill_*`` and ``out_*`` port, with the buffers and the reset gate between them, to 3 um inside its pin, and detailed placement legalizes them there.
 
@@ -161,7 +161,7 @@ The partition is sized for 54% utilization, counted as standard cells, taps and 
 Layers
 ~~~~~~
 
-``run_reader`` routes on M1 to M6. ``nancy_cmu`` routes on M1 to M7, and M7 is vertical, so it is the only top layer over a partition and no east-west top net crosses one. East-west buses run in the corridors on M4 and M6. M8 and M9 carry power only.
+``run_reader`` routes on M1 to M6. ``nancy_cmu`` routes on M1 to M7, and M7 is vertical, so it is the only top layer over a partition and no east-west top net crosses one. East-west buses run in the corridors on M4 and M6. M8 and M9 carry power only. The global router finds no track over a partition at all, so no top net may cross one, north to south either. Every top cell that repair puts over a partition is moved into the corridor on the side of its net's ends, from where its net has an L-shaped route along the corridor.
 
 Bus plan
 --------
@@ -187,7 +187,7 @@ Bus plan
      - none
    * - output
      - 292 and ready
-     - top logic, south corridor (M4, M6), east station, east pins
+     - top logic, output station at the strip's south-east corner, south corridor (M4, M6), east FIFO under ``u_run5``, port registers low on the east edge, east pins
      - output, east
    * - ring
      - 9 each way

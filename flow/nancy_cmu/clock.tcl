@@ -191,5 +191,7 @@ estimate_parasitics -placement
 # Repair setup and hold, then legalize
 repair_timing_helper -setup
 repair_timing_helper -hold
+source [file join [file dirname [info script]] corridors.tcl]
+puts "clock: [move_off_partitions] cells moved off the partitions into the corridors"
 detailed_placement
 check_placement -verbose

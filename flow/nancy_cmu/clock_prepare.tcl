@@ -90,9 +90,22 @@ foreach iterm [$root_net getITerms] {
     }
     dict lappend region_sinks $nearest $iterm
 }
+# Feed a south tap through the strip and the south corridor
+# A net from a trunk node straight down to a south tap would cross its
+# partition, and global routing found no track for it there. The feed leaves
+# the trunk root down the top-logic strip and runs along the corridor, with a
+# repeater every 120 um.
+proc south_feed {name x y root_x root_net} {
+    set net [add_clock_buffer clock_feed_${name}_0 BUFx24_ASAP7_75t_L $root_x $y $root_net]
+    set steps [expr {max(1, int(ceil(abs($x - $root_x) / 120.0)))}]
+    for {set i 1} {$i < $steps} {incr i} {
+        set net [add_clock_buffer clock_feed_${name}_$i BUFx24_ASAP7_75t_L \
+            [expr {$root_x + ($x - $root_x) * $i / $steps}] $y $net]
+    }
+    return $net
+}
+
 # Put each tap under its trunk node, or amid its sinks in the south corridor
-# A south tap takes the node's clock across the partition on one net, so the
-# tree builder puts no buffer over the partition.
 set row_bottom [microns [[[lindex [block_instances] 0] getBBox] yMin]]
 set tree_nets {}
 foreach node $nodes {
@@ -110,6 +123,7 @@ foreach node $nodes {
     if {$sum_y / [llength $sinks] < $row_bottom} {
         set x [expr {$sum_x / [llength $sinks]}]
         set y [expr {$sum_y / [llength $sinks]}]
+        set net [south_feed $name $x $y $root_x $trunk_root]
     }
     set tap [add_clock_buffer clock_tap_region_$name BUFx24_ASAP7_75t_L $x $y $net]
     foreach iterm $sinks {
@@ -121,6 +135,31 @@ foreach node $nodes {
 }
 global_connect
 
+# Bring ring_clk along the south corridor to the top-logic strip
+# It enters low on the west edge, and the ring node lies in the strip. The
+# tree builder's repeaters on the straight line between them stood over the
+# western partitions, and global routing found no track for the hop across
+# u_run2. The feed runs at mid-height of the corridor, with a repeater every
+# 120 um, and the ring's sinks move to its end, where their tree starts.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_sinks [lmap iterm [$ring_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set pin_box [[$block findBTerm ring_clk] getBBox]
+set feed_y [expr {[microns [[$block getCoreArea] yMin]] + ($row_bottom - [microns [[$block getCoreArea] yMin]]) / 2}]
+set feed_x0 [expr {[microns [$pin_box xMax]] + 2.0}]
+set feed_x1 [expr {$centre_west + 10.0}]
+set steps [expr {max(1, int(ceil(($feed_x1 - $feed_x0) / 120.0)))}]
+set net $ring_net
+for {set i 0} {$i <= $steps} {incr i} {
+    set net [add_clock_buffer clock_feed_ring_$i BUFx24_ASAP7_75t_L \
+        [expr {$feed_x0 + ($feed_x1 - $feed_x0) * $i / $steps}] $feed_y $net]
+}
+foreach iterm $ring_sinks {
+    $iterm disconnect
+    $iterm connect $net
+}
+set ring_tree_net [$net getName]
+puts "clock_prepare: [llength $ring_sinks] sinks of ring_clk fed along the south corridor"
+
 # Build trees below the taps and the clock gates only
 # Given no list of nets, the tree builder rebuilt the trunk as well and
 # balanced its three branches with 16 delay buffers (about 370 ps at the slow
@@ -128,7 +167,7 @@ global_connect
 foreach inst $gates {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
-lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+lappend tree_nets $ring_tree_net
 # The tree builder splits the names at spaces, so they go in as plain text.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
 puts "clock_prepare: trees for [llength $tree_nets] clock nets"

@@ -56,7 +56,7 @@ export M6_STRAP_OFFSET = 0.513
 export PLACE_DENSITY = 0.60
 # Chains are stitched by location once the cells have their places
 export POST_GLOBAL_PLACE_TCL = $(level_dir)/place.tcl
-export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
+export POST_RESIZE_TCL = $(level_dir)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_finish.tcl
 
 # The partitions leave only M7 above them, and the congestion estimate spreads
@@ -69,6 +69,11 @@ export PRE_CTS_TCL = $(level_dir)/clock_prepare.tcl
 export POST_CTS_TCL = $(level_dir)/clock.tcl
 
 # Routing
+export FASTROUTE_TCL = $(level_dir)/fastroute.tcl
+# Go on to detailed routing with a few GCells over: the third placement left
+# 11 GCells, each one track over, where the east strip meets u_run5, and the
+# detailed router has the tracks of the strip beside them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_timing.tcl
 # Stop the router after 30 rounds. The partition took 48 rounds and over an
 # hour to leave two markers, and sign-off counts what is left either way.

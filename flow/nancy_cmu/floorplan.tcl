@@ -106,11 +106,15 @@ set west [concat ring_clk ring_rst_n ring_in_frame [port_names ring_in_data*] \
     [port_names fill_tid*] [port_names fill_tdata*]]
 place_side_pins $west west [expr {$core_y0 + 1.0}] [expr {$core_y1 - 1.0}] $core_y0
 
-# Place the ring low on the east edge and the output stream above it
-set east [concat ring_out_frame [port_names ring_out_data*] \
-    out_tready out_tvalid [port_names out_tuser*] out_tlast \
+# Place the output stream low on the east edge and the ring above it
+# The output bus reaches the east station along the south corridor, and the
+# east strip is only 12 um wide, so the port registers stand in its lowest
+# 60 um.
+set east [concat out_tready out_tvalid [port_names out_tuser*] out_tlast \
     [port_names out_tkeep*] [port_names out_tdata*]]
-place_side_pins $east east [expr {$core_y0 + 1.0}] [expr {$core_y1 - 1.0}] $core_y0
+place_side_pins $east east [expr {$core_y0 + 1.0}] [expr {$core_y0 + 61.0}] $core_y0
+set east [concat ring_out_frame [port_names ring_out_data*]]
+place_side_pins $east east [expr {$core_y0 + 80.0}] [expr {$core_y1 - 1.0}] $core_y0
 
 # Place clock and reset on the north edge over the top logic
 set centre [expr {[microns [[[lindex $partitions 2] getBBox] xMax]] + $top_logic / 2}]

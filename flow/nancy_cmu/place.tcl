@@ -92,32 +92,103 @@ foreach inst [$block getInsts] {
 }
 puts "place: $clamped top logic cells brought back into the strip"
 
-# Put the output station in the south corridor under u_run4
-# It halves the output bus between the block builder and the east station,
-# and the corridor blockage keeps the global placer from putting it there.
-# Its cells are laid out in four rows along the corridor in name order, so
-# each bit keeps its neighbours, and detailed placement legalizes them.
-set names [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[string match u_output_station* [$inst getName]] ? [$inst getName] : [continue]}
-}]]
-set station [lmap name $names {$block findInst $name}]
-if {[llength $station] == 0} {
-    error "place: no cells of u_output_station"
+# Lay out cells in a box in rows, in the order given
+proc lay_out_in_box {cells x0 y0 x1 y1 rows} {
+    set columns [expr {([llength $cells] + $rows - 1) / $rows}]
+    set pitch_x [expr {($x1 - $x0) / $columns}]
+    set pitch_y [expr {($y1 - $y0) / $rows}]
+    set index 0
+    foreach inst $cells {
+        $inst setLocation [expr {$x0 + ($index / $rows) * $pitch_x}] [expr {$y0 + ($index % $rows) * $pitch_y}]
+        incr index
+    }
 }
-set under [[$block findInst u_run4] getBBox]
-set corridor_top [[[$block findInst u_run4] getBBox] yMin]
-set columns [expr {([llength $station] + 3) / 4}]
-set pitch_x [expr {([$under xMax] - [$under xMin] - [dbu 10.0]) / $columns}]
-set pitch_y [expr {($corridor_top - [$core yMin]) / 5}]
-set index 0
-foreach inst $station {
-    set x [expr {[$under xMin] + [dbu 5.0] + ($index / 4) * $pitch_x}]
-    set y [expr {[$core yMin] + (1 + $index % 4) * $pitch_y}]
-    $inst setLocation $x $y
-    lappend relocated $inst
-    incr index
+
+# Find the cells whose names match a pattern, in name order
+proc cells_named {pattern} {
+    set block [ord::get_db_block]
+    set names [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[string match $pattern [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    if {[llength $names] == 0} {
+        error "place: no cells match $pattern"
+    }
+    return [lmap name $names {$block findInst $name}]
 }
-puts "place: [llength $station] output station cells under u_run4"
+
+# Put the builder's output register in the strip's south-east corner
+# The output bus then leaves the strip in the south corridor. From the
+# middle of the strip, the resizer's repeaters toward the output station stood
+# on the straight line across u_run3, where no horizontal layer runs, and
+# global routing overflowed there.
+set row_y0 [[[$block findInst u_run0] getBBox] yMin]
+set output_register [cells_named u_block_builder/packer/out_*]
+lay_out_in_box $output_register [expr {$strip_x1 - [dbu 42.0]}] [expr {[$core yMin] + [dbu 1.0]}] \
+    [expr {$strip_x1 - [dbu 22.0]}] [expr {$row_y0 + [dbu 6.0]}] 8
+lappend relocated {*}$output_register
+puts "place: [llength $output_register] builder output register cells in the strip's south-east corner"
+
+# Put the output station beside it, where the south corridor leaves the strip
+# With the station under u_run4, the builder's output logic in the strip
+# reached it on repeaters over u_run3. From the strip's corner the bus runs
+# along the corridor at the height of its ends. Its cells are laid out in
+# name order, so each bit keeps its neighbours, and detailed placement
+# legalizes them.
+set station [cells_named u_output_station*]
+lay_out_in_box $station [expr {$strip_x1 - [dbu 20.0]}] [expr {[$core yMin] + [dbu 1.0]}] \
+    $strip_x1 [expr {$row_y0 + [dbu 6.0]}] 8
+lappend relocated {*}$station
+puts "place: [llength $station] output station cells in the strip's south-east corner"
+
+# Put the east station's buffer in the lower east strip
+# Its port registers stand at their pins low on the east edge, and the
+# buffer beside them. In the south corridor under u_run5 its wiring
+# overflowed the corridor. The cells keep their order from the global placer,
+# scaled into the strip.
+set moved_names [dict create]
+foreach inst $relocated {
+    dict set moved_names [$inst getName] 1
+}
+set buffer {}
+foreach inst [cells_named u_east_station/*] {
+    if {![dict exists $moved_names [$inst getName]]} {
+        lappend buffer $inst
+    }
+}
+set box_x0 [expr {[[[$block findInst u_run5] getBBox] xMax] + [dbu 1.0]}]
+set box_x1 [expr {[$core xMax] - [dbu 4.0]}]
+set box_y0 [expr {[$core yMin] + [dbu 1.0]}]
+set box_y1 [expr {[$core yMin] + [dbu 120.0]}]
+set xs [lmap inst $buffer {lindex [$inst getLocation] 0}]
+set ys [lmap inst $buffer {lindex [$inst getLocation] 1}]
+set min_x [tcl::mathfunc::min {*}$xs]
+set min_y [tcl::mathfunc::min {*}$ys]
+set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $min_x)}]
+set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $min_y)}]
+foreach inst $buffer x $xs y $ys {
+    $inst setLocation [expr {$box_x0 + ($x - $min_x) * ($box_x1 - $box_x0) / $span_x}] \
+        [expr {$box_y0 + ($y - $min_y) * ($box_y1 - $box_y0) / $span_y}]
+}
+lappend relocated {*}$buffer
+puts "place: [llength $buffer] east station buffer cells in the lower east strip"
+
+# Put the reset pipelines of the south corridor by their consumers
+# The global placer left them in the north corridor over u_run4, so their
+# nets crossed the partition.
+foreach {pipeline consumers} [list u_south_reset $station u_east_reset $buffer] {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $consumers {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    foreach inst [cells_named ${pipeline}*] {
+        $inst setLocation [expr {$sum_x / [llength $consumers]}] [expr {$sum_y / [llength $consumers]}]
+        lappend relocated $inst
+    }
+}
+puts "place: reset pipelines of the output and east stations moved to them"
 
 # Put the output credit counter in the block builder
 # Its ready output enters the builder's pop logic in the same cycle, while its
