@@ -71,10 +71,11 @@ export POST_CTS_TCL = $(level_dir)/clock.tcl
 # Routing
 export FASTROUTE_TCL = $(level_dir)/fastroute.tcl
 # Go on to detailed routing with a few GCells over: the third placement left
-# 11 GCells, each one track over, where the east strip meets u_run5, and the
-# detailed router has the tracks of the strip beside them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_timing.tcl
+# 11 GCells, each one track over, where the east strip meets u_run5, from the
+# twentieth round on, and the detailed router has the strip's tracks beside
+# them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(level_dir)/route.tcl
 # Stop the router after 30 rounds. The partition took 48 rounds and over an
 # hour to leave two markers, and sign-off counts what is left either way.
 export DETAILED_ROUTE_END_ITERATION = 30
