@@ -182,13 +182,44 @@ proc stitch_chain {scan_in scan_out elements} {
         }
     }
 
-    # Move the scan_out port from its tie cell to the last element
+    # Drive the scan_out port through a buffer from the last element
+    # The flow buffers the ports while scan_out is still tied low, so that
+    # buffer takes the chain in place of its tie cell. A port without one gets
+    # a buffer of its own at the pin.
     set port [$block findBTerm $scan_out]
-    if {[$port getNet] ne "NULL"} {
-        $port disconnect
+    set port_net [$port getNet]
+    set driver "NULL"
+    if {$port_net ne "NULL"} {
+        set driver [$port_net getFirstOutput]
     }
-    $port connect $net
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        reconnect [[$driver getInst] findITerm A] $net
+    } else {
+        if {$port_net ne "NULL"} {
+            $port disconnect
+        }
+        set name "[string map {[ _ ] {}} $scan_out]_buffer"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+        lassign [pin_site $port [$buffer getMaster]] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set output [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm Y] connect $output
+        $port connect $output
+    }
     puts "scan_stitch: $scan_in -> $scan_out, [llength $elements] elements, $flops flops of this level"
+}
+
+# Find a location inside the core next to a port, for a cell of the given master
+proc pin_site {bterm master} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    return [list $x $y]
 }
 
 # Remove tie cells that drive nothing once the scan ports are moved

@@ -10,8 +10,8 @@ if {[dict keys $domains] ne "core_clk"} {
 set flops [dict get $domains core_clk]
 
 # Reserve the flop nearest each scan_out pin as its chain's last
-# That flop drives the port directly, and in functional mode the path must meet
-# the partition's output budget like any other port.
+# That flop drives the port through the port's buffer, and in functional mode
+# the path must meet the partition's output budget like any other port.
 set block [ord::get_db_block]
 set ends {}
 for {set chain 0} {$chain < 4} {incr chain} {
