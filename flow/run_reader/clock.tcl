@@ -9,6 +9,180 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Split {object x y} items into groups of at most size, cutting the wider side
+proc split_by_location {items size} {
+    set count [llength $items]
+    if {$count <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {($groups / 2) * $count / $groups}]
+    return [concat \
+        [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [split_by_location [lrange $sorted $first end] $size]]
+}
+
+proc centre {items} {
+    set x 0
+    set y 0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# Create a placed clock buffer and its output net
+proc clock_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+# Give the outer stream's input registers leaves of their own
+# The tree hangs many of them on late leaves at the far end of long branches,
+# and their port delays count from the registers' mean arrival. They get
+# leaves of 16 by location, four leaves to a mid buffer, and one feed that
+# hangs on the trunk net whose arrival brings them nearest the mean.
+set outer_sinks {}
+set old_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match u_outer/in_* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend outer_sinks [list $iterm $x $y]
+    dict set old_leaves [[$iterm getNet] getName] 1
+    $iterm disconnect
+}
+set leaves {}
+foreach group [split_by_location $outer_sinks 16] {
+    lassign [centre $group] x y
+    set leaf [clock_buffer outer_clock_leaf_[llength $leaves] BUFx12f_ASAP7_75t_L $x $y]
+    foreach sink $group {
+        [lindex $sink 0] connect [[$leaf findITerm Y] getNet]
+    }
+    lappend leaves [list $leaf $x $y]
+}
+set mids {}
+foreach group [split_by_location $leaves 4] {
+    lassign [centre $group] x y
+    set mid [clock_buffer outer_clock_mid_[llength $mids] BUFx12f_ASAP7_75t_L $x $y]
+    foreach leaf $group {
+        [[lindex $leaf 0] findITerm A] connect [[$mid findITerm Y] getNet]
+    }
+    lappend mids [list $mid $x $y]
+}
+lassign [centre $mids] mids_x mids_y
+set outer_feed [clock_buffer outer_clock_feed BUFx24_ASAP7_75t_L $mids_x $mids_y]
+foreach mid $mids {
+    [[lindex $mid 0] findITerm A] connect [[$outer_feed findITerm Y] getNet]
+}
+puts [format "clock: %d outer stream registers on %d leaves and %d mid buffers" \
+    [llength $outer_sinks] [llength $leaves] [llength $mids]]
+
+# Remove the leaves that lost every register
+foreach name [dict keys $old_leaves] {
+    set net [$block findNet $name]
+    set driver ""
+    set dummies {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+            lappend dummies [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || $driver eq ""} continue
+    foreach inst [concat $dummies [list $driver]] {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    puts "clock: removed the emptied leaf $name"
+}
+
+# List the nets of the tree ahead of every clock gate, with their arrivals
+proc free_clock_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match outer_clock_* [$inst getName]] || [string match sram_clock_* [$inst getName]]} continue
+        set gated 0
+        set upstream [[$inst findITerm A] getNet]
+        while {$upstream ne "NULL" && [llength [$upstream getBTerms]] == 0} {
+            set source [[$upstream getFirstOutput] getInst]
+            if {![string match BUF* [[$source getMaster] getName]]} {
+                set gated 1
+                break
+            }
+            set upstream [[$source findITerm A] getNet]
+        }
+        if {$gated} continue
+        set pin [get_pins [$inst getName]/Y]
+        if {[catch {mean_arrival [list $pin]} arrival]} continue
+        lappend found [list [$net getName] $arrival]
+    }
+    return $found
+}
+
+# Hang the feed on one net of the tree
+# The feed sits halfway between the net's driver and the mid buffers.
+proc hang_feed {feed net_name x y} {
+    set net [[ord::get_db_block] findNet $net_name]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    $feed setLocation [expr {round(($driver_x + $x) / 2)}] [expr {round(($driver_y + $y) / 2)}]
+    set input [$feed findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+}
+
+# Try the free nets nearest the target
+# A first trial on the earliest net measures the delay of the new branch, and
+# the nets that then promise the target most closely are tried in turn.
+set outer_target [expr {[mean_clock_arrival core_clk WC] - 20.0}]
+set outer_pins [lmap sink $outer_sinks {get_pins [[[lindex $sink 0] getInst] getName]/CLK}]
+set free_nets [lsort -real -index 1 [free_clock_nets]]
+lassign [lindex $free_nets 0] first_net first_arrival
+hang_feed $outer_feed $first_net $mids_x $mids_y
+set branch [expr {[mean_arrival $outer_pins] - $first_arrival}]
+set ranked [lsort -real -index 2 [lmap candidate $free_nets {
+    list {*}$candidate [expr {abs([lindex $candidate 1] + $branch - $outer_target)}]
+}]]
+set best ""
+foreach candidate [lrange $ranked 0 3] {
+    hang_feed $outer_feed [lindex $candidate 0] $mids_x $mids_y
+    set arrival [mean_arrival $outer_pins]
+    puts [format "clock: outer stream registers from %s arrive at %.1f ps" [lindex $candidate 0] $arrival]
+    if {$best eq "" || abs($arrival - $outer_target) < [lindex $best 1]} {
+        set best [list [lindex $candidate 0] [expr {abs($arrival - $outer_target)}]]
+    }
+}
+hang_feed $outer_feed [lindex $best 0] $mids_x $mids_y
+puts [format "clock: outer stream registers hang on %s, %.1f ps against a target of %.1f ps" \
+    [lindex $best 0] [mean_arrival $outer_pins] $outer_target]
 
 # Find the registers that drive the SRAM inputs
 set sram_inputs {}
@@ -36,8 +210,6 @@ puts [format "clock: %d registers drive the SRAMs, SRAM clock target %.1f ps" [l
 # and one buffer at their centre drives the four. The feed buffer ahead of
 # them is moved halfway to the source net's driver at each trial, so that no
 # wire is long enough to spoil the clock slew.
-set block [ord::get_db_block]
-set db [ord::get_db]
 set sram_net [odb::dbNet_create $block sram_clock]
 $sram_net setSigType CLOCK
 set x 0
