@@ -19,3 +19,10 @@ puts "clock_prepare: [llength $::sram_clock_pins] SRAM clock pins taken off $::s
 # The platform's clock wire estimate (51 ohm/um) is more than twice M5's, on
 # which the tree is routed, and would overbuild the tree.
 set_wire_rc -clock -layer M5
+
+# Cluster the sinks within 20 um
+# Left to choose, the builder clusters sinks up to 50 um apart, so the leaves
+# of one gated branch end up to 50 ps apart and the scan hops between them
+# need hold buffers. The flow reads these after this script.
+set ::env(CTS_CLUSTER_DIAMETER) 20
+set ::env(CTS_CLUSTER_SIZE) 16
