@@ -13,3 +13,9 @@ proc repair_timing_helper {args} {
     estimate_parasitics -global_routing
     repair_timing_helper_stale {*}$args
 }
+
+# Repair slew with a margin
+# Global-route parasitics read the slew on long nets of many loads, such as
+# the read multiplexer's selects in run_reader with 160 loads, up to a quarter
+# under what extraction finds after detailed routing.
+set ::env(SLEW_MARGIN) 25
