@@ -28,10 +28,22 @@ for {set chain 0} {$chain < 4} {incr chain} {
 # Cut the partition into four strips, one chain each
 # Each chain climbs its strip from the scan pins on the south edge in rows of
 # 5 um, so consecutive flops sit one or two rows apart.
+# Within a strip the chain takes the flops of one clock gate at a time and
+# turns back at each change of gate. The gates' branches of the tree arrive
+# tens of ps apart, and every hop between two of them needed hold buffers.
 set strips [split_even [lsort -real -index 1 $flops] 4]
 set chain 0
 foreach strip $strips {
-    set elements [snake $strip y increasing 5.0]
+    set gates [dict create]
+    foreach flop $strip {
+        dict lappend gates [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+    }
+    set elements {}
+    set direction increasing
+    foreach gate [lsort [dict keys $gates]] {
+        lappend elements {*}[snake [dict get $gates $gate] y $direction 5.0]
+        set direction [expr {$direction eq "increasing" ? "decreasing" : "increasing"}]
+    }
     lappend elements [lindex $ends $chain]
     stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements
     incr chain
