@@ -12,22 +12,23 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Split {object x y} items into groups of at most size, cutting the wider side
-proc split_by_location {items size} {
+# Split {object x y} items into groups of at most size and half perimeter,
+# cutting the wider side
+proc split_by_location {items size {span ""}} {
     set count [llength $items]
-    if {$count <= $size} {
-        return [list $items]
-    }
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= $size && ($span eq "" || $width + $height <= $span))} {
+        return [list $items]
+    }
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
-    set groups [expr {($count + $size - 1) / $size}]
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
     set first [expr {($groups / 2) * $count / $groups}]
     return [concat \
-        [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $size] \
-        [split_by_location [lrange $sorted $first end] $size]]
+        [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+        [split_by_location [lrange $sorted $first end] $size $span]]
 }
 
 proc centre {items} {
@@ -55,8 +56,10 @@ proc clock_buffer {name master x y} {
 # Give the outer stream's input registers leaves of their own
 # The tree hangs many of them on late leaves at the far end of long branches,
 # and their port delays count from the registers' mean arrival. They get
-# leaves of 16 by location, four leaves to a mid buffer, and one feed that
-# hangs on the trunk net whose arrival brings them nearest the mean.
+# leaves of up to 16 within 25 um (half perimeter), six leaves to a mid
+# buffer, and one feed that hangs on the trunk net whose arrival brings them
+# nearest the mean. Wider leaves break the clock slew limit at their far
+# registers.
 set outer_sinks {}
 set old_leaves {}
 foreach inst [$block getInsts] {
@@ -69,7 +72,7 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 set leaves {}
-foreach group [split_by_location $outer_sinks 16] {
+foreach group [split_by_location $outer_sinks 16 [dbu 25.0]] {
     lassign [centre $group] x y
     set leaf [clock_buffer outer_clock_leaf_[llength $leaves] BUFx12f_ASAP7_75t_L $x $y]
     foreach sink $group {
@@ -78,7 +81,7 @@ foreach group [split_by_location $outer_sinks 16] {
     lappend leaves [list $leaf $x $y]
 }
 set mids {}
-foreach group [split_by_location $leaves 4] {
+foreach group [split_by_location $leaves 6] {
     lassign [centre $group] x y
     set mid [clock_buffer outer_clock_mid_[llength $mids] BUFx12f_ASAP7_75t_L $x $y]
     foreach leaf $group {
