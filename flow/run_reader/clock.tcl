@@ -120,6 +120,56 @@ foreach name [dict keys $old_leaves] {
     puts "clock: removed the emptied leaf $name"
 }
 
+# Collect the register clock pins below a net, through buffers
+proc registers_below {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+
+# Delay the ungated registers' branch to the mean
+# The builder balances the branch of the ungated registers against the gated
+# ones only roughly, and has left it up to 70 ps early, which puts their port
+# registers outside the port skew limit. Buffers go in at the head of that
+# branch until its registers' mean is within 15 ps of the mean of all.
+set ungated_net [$block findNet core_clk_regs]
+set ungated_pins [registers_below $ungated_net]
+foreach iterm [$ungated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        set ungated_head [$iterm getInst]
+    }
+}
+lassign [$ungated_head getLocation] x y
+for {set step 0} {$step < 4} {incr step} {
+    set lag [expr {[mean_clock_arrival core_clk WC] - [mean_arrival $ungated_pins]}]
+    puts [format "clock: ungated registers %.1f ps before the mean" $lag]
+    if {$lag < 15.0} break
+    set buffer [clock_buffer ungated_clock_delay_$step BUFx24_ASAP7_75t_L $x $y]
+    set input [$ungated_head findITerm A]
+    set source [$input getNet]
+    $input disconnect
+    $input connect [[$buffer findITerm Y] getNet]
+    [$buffer findITerm A] connect $source
+    estimate_parasitics -placement
+}
+
 # List the nets of the tree ahead of every clock gate, with their arrivals
 proc free_clock_nets {} {
     set found {}
@@ -129,7 +179,7 @@ proc free_clock_nets {} {
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
-        if {[string match outer_clock_* [$inst getName]] || [string match sram_clock_* [$inst getName]]} continue
+        if {[regexp {^(outer_clock_|sram_clock_|ungated_clock_)} [$inst getName]]} continue
         set gated 0
         set upstream [[$inst findITerm A] getNet]
         while {$upstream ne "NULL" && [llength [$upstream getBTerms]] == 0} {
