@@ -161,7 +161,7 @@ The partition is sized for 54% utilization, counted as standard cells, taps and 
 Layers
 ~~~~~~
 
-``run_reader`` routes on M1 to M6. ``nancy_cmu`` routes on M1 to M7, and M7 is vertical, so it is the only top layer over a partition and no east-west top net crosses one. East-west buses run in the corridors on M4 and M6. M8 and M9 carry power only. The global router finds no track over a partition at all, so no top net may cross one, north to south either. Every top cell that repair puts over a partition is moved into the corridor on the side of its net's ends, from where its net has an L-shaped route along the corridor.
+``run_reader`` routes on M1 to M6. ``nancy_cmu`` routes on M1 to M7, and M7 is vertical, so it is the only top layer over a partition and no east-west top net crosses one. East-west buses run in the corridors on M4 and M6. M8 and M9 carry power only. The global router closes a layer that a macro obstructs below while the routing range ends above it, so with M7 as the top routing layer it found no track at all over a partition. Its range therefore takes M8 in with no capacity, which opens M7 over the partitions and keeps every signal off M8. Every top cell that repair puts over a partition is moved into the corridor on the side of its net's ends, from where its net has an L-shaped route along the corridor.
 
 Bus plan
 --------

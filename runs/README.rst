@@ -118,6 +118,17 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - not routed
      - 198,245
 
+   * - r07
+     - ``8c922fd``
+     - nancy_cmu
+     - global routing; detailed routing not finished
+     - -66.4 (flow, global route)
+     - -66.4
+     - -30 (flow, global route, 1,074 endpoints)
+     - 11 GCells after 20 extra rounds
+     - not routed
+     - 198,245
+
 Records
 -------
 
@@ -128,3 +139,4 @@ Records
 * `r04: scan, clock trees and the first routing of run_reader <r04_scan_and_clocks.rst>`_
 * `r05: run_reader routed <r05_partition_route.rst>`_
 * `r06: nancy_cmu clock trunk and route <r06_top_route.rst>`_
+* `r07: nancy_cmu in its strip, with trees below the taps <r07_top_strip_and_clock.rst>`_

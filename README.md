@@ -4,14 +4,14 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![run_reader routed: four SRAMs in the outer south corner, decoder and merge node along the inner edge](runs/pictures/run_reader_route.png)
 
-The design is **not signed off**. `run_reader` is scanned, clocked, routed and streamed to GDS by `make run_reader-final`, with two router markers left on M4 at SRAM pins. Its full `signoff run --record` ended SIGNOFF FAIL with 23 checks passed (DRC, LVS, equivalence, IR drop, power, gate-level simulation, mutants and coverage among them) and four open (routing, slack, clocks and electrical), and each miss stands in `signoff/pending`. The top is built by `make nancy_cmu-final` against the routed partition's views through placement and the clock tree (r06), with hold paths still short after the clock stage's repair, and has not been routed to GDS or run through `signoff run` yet.
+The design is **not signed off**. `run_reader` is scanned, clocked, routed and streamed to GDS by `make run_reader-final`, with two router markers left on M4 at SRAM pins. Its full `signoff run --record` ended SIGNOFF FAIL with 23 checks passed (DRC, LVS, equivalence, IR drop, power, gate-level simulation, mutants and coverage among them) and four open (routing, slack, clocks and electrical), and each miss stands in `signoff/pending`. The top is built by `make nancy_cmu-final` against the routed partition's views. In r07 it was placed with its logic in the top-logic strip, clocked from a trunk with a tree under each tap and clock gate, and globally routed with 11 GCells one track over. Its detailed routing was started twice and did not finish: the first attempt stopped in an incremental round of global routing (GRT-0232), and the second was ended by a restart of the build machine during global routing. It has not been run through `signoff run` yet, so there is no top sign-off verdict and no flat timing on extracted parasitics.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader routed, sign-off: -73.5 ps, 58 endpoints (decoder aligner). nancy_cmu after its clock tree, the flow's figure with placement parasitics: -85.2 ps, 15 endpoints (mid station clock gate enable) | r05, r06 |
-| hold at SS and FF | met | run_reader routed, sign-off: -0.9 ps at SS, -60.3 ps at FF (outer stream inputs, 192 endpoints). nancy_cmu after its clock tree and 11,485 hold buffers, the flow's figure with placement parasitics: -104.9 ps, -74.6 ns in all | r05, r06 |
+| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader routed, sign-off: -73.5 ps, 58 endpoints (decoder aligner). nancy_cmu after global routing and its repair, the flow's figure: -66.4 ps, 1 endpoint (mid station credit register placed in the west strip) | r05, r07 |
+| hold at SS and FF | met | run_reader routed, sign-off: -0.9 ps at SS, -60.3 ps at FF (outer stream inputs, 192 endpoints). nancy_cmu after its clock tree and 3,988 hold buffers, the flow's figure: -11.0 ps; after global routing and its repair, 1,074 endpoints short by up to 30 ps (fill TID to the run valids) | r05, r07 |
 | sustained rate | at least 0.85 input entries a cycle | 0.989 at `ENTRY_BUFFER_DEPTH` = 2 | bench `+test=workload`, commit `9fe8f57` |
 | one run alone through every hop | one entry a cycle | 0.969 | bench `+test=hop`, commit `9e22acd` |
 | fill latency | 6 cycles | 3 (runs 0 to 2) and 4 (runs 3 to 5, `u_run5` included), in simulation of the scanned netlists | `scripts/latency.py`, commit `835289f` |
@@ -19,7 +19,7 @@ The design is **not signed off**. `run_reader` is scanned, clocked, routed and s
 | partition utilization | 54% | 54.4% after the clock tree and 55.2% routed, outline 158.652 x 140.64 um | r04, r05 |
 | die | a strip of about 6:1 | 1,126.1 x 176.0 um (6.4:1) | r04 |
 | partition cells | about 23,000 | 33,563 synthesized at depth 2, the accepted depth nearest the estimate; 41,491 after scan, clock tree and 6,477 hold buffers | r04 |
-| top cells | about 15,000 | 41,454 synthesized, 55,035 placed with scan, and 11,485 hold buffers at the clock tree | r04, r06 |
+| top cells | about 15,000 | 41,495 synthesized, 56,701 placed with scan, and 3,988 hold buffers at the clock tree | r07 |
 | SLVT share | at most 32% of cells | 0% (LVT only) | `scripts/vt_mix.tcl` on the scanned netlists |
 | static IR drop | 1.0% partition, 2.0% top | run_reader 0.56% (3.9 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model; top not routed | r05 |
 | DRC, LVS, antennas | clean | run_reader: DRC and LVS pass; the router's checker finds two M4 spacing markers at SRAM pins; the kit has no antenna rules | r05 |
@@ -29,7 +29,11 @@ The design is **not signed off**. `run_reader` is scanned, clocked, routed and s
 
 ## RTL freeze
 
-The RTL is frozen at commit `9fe8f57`, from which every database since r04 is built. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit `9fe8f57`, from which every database from r04 to r06 is built. A later RTL change needs a reason from a report, a review or a failing test. One has been made since:
+
+| commit | change | reason |
+|---|---|---|
+| `70c929f` | `reset_pipeline` keeps its registers (`(* keep *)` on its process) | synthesis had merged the top's thirteen equal reset pipelines into one register, whose net reached every synchronously reset register of the top in one cycle and missed setup by 283 ps at the east station (r07) |
 
 | outline | width | height | area |
 |---|---|---|---|
@@ -70,8 +74,10 @@ This is what continuous integration runs. It checks the model, that the bench ca
 
 Each item below is work that has not been done or a target that is not met yet. The run records give the figures.
 
-- The top has not been routed. Its second placement in r06 keeps the top logic out of the corridors over the partitions, and its global routing with the south corridor on the centre tap did not converge: about 2,200 GCells still overflowed after 20 extra rounds, most of them in the 17 um south corridor, which cannot carry the block builder's wiring beside the output bus. Detailed routing, GDS, `signoff run` at the top, flat timing across both levels and the bus segment slack were not reached in r06.
-- The top's own trees leave 80 to 170 ps between registers on different taps, and between gated and free branches of one tap, so hold repair after the tree runs into its buffer limit (11,485 buffers, RSZ-0060). The clock stage goes on with the buffers inserted.
+- The top has not been run through `signoff run`, so flat timing across both levels on extracted parasitics, the bus segment slack and the project's netlist checks on the top's final netlist are not done either.
+- Global routing of the top ends with 11 GCells one track over where the east strip meets `u_run5`, on four nets of the east station, where the strip is full (r07).
+- One setup endpoint of the top misses by 66.4 ps after global routing: the mid station's credit register for `u_run5`, which the global placer put in the west station strip instead of above the top-logic strip (r07). It needs a placement rule like those of the other stations.
+- The repair after the top's global routing is bounded at 300 rounds and leaves hold short on about 1,000 endpoints by up to 30 ps, for an ECO on the routed database (r07).
 - The misses of the partition's `signoff run` stand in `signoff/pending` with their figures.
 - The partition's outer stream inputs need about 70 ps of hold padding after global routing, because their registers at the west edge see the clock later than the registers' mean, from which the port delays count. The repair could not close all of them within its margin.
 - Both levels are well above the cell estimates: the partition at 33,563 cells synthesized against 23,000, the top at 41,454 against 15,000 (decoder aligner, block packer, five-entry hop buffers, CRC steps), and the partition's hold repair adds about 6,500 buffers, most on the scan paths.
