@@ -264,6 +264,52 @@ foreach inst $counter {
 }
 puts "place: [llength $counter] output credit cells moved into the block builder"
 
+# Put the mid station's credit registers beside its beat register
+# The credits of u_run3 to u_run5 stop there on their way to the west
+# station. The global placer drew the register of u_run5 into the west strip,
+# 1,030 um from the partition's pin (-66.4 ps after global routing).
+set station_x 0
+set station_y 0
+set station_cells 0
+set credit {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_fill_mid_station[./]} [$inst getName]]} continue
+    if {[string match *credit_out* [$inst getName]]} {
+        lappend credit $inst
+        continue
+    }
+    lassign [$inst getLocation] x y
+    incr station_x $x
+    incr station_y $y
+    incr station_cells
+}
+if {$station_cells == 0 || [llength $credit] != 3} {
+    error "place: found $station_cells mid station cells and [llength $credit] credit registers"
+}
+set gates {}
+set frontier $credit
+for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+    set added {}
+    foreach inst $frontier {
+        foreach net [signal_nets $inst in] {
+            foreach iterm [$net getITerms] {
+                set cell [$iterm getInst]
+                if {![$iterm isOutputSignal] || ![regexp {^_[0-9]+_$|(^|/)place[0-9]+$} [$cell getName]]} continue
+                if {[only_counter [signal_nets $cell out] in [concat $credit $gates $added]]} {
+                    lappend added $cell
+                }
+            }
+        }
+    }
+    lappend gates {*}$added
+    set frontier $added
+}
+foreach inst [concat $credit $gates] {
+    $inst setLocation [expr {$station_x / $station_cells}] [expr {$station_y / $station_cells}]
+    lappend relocated $inst
+}
+puts "place: [llength $credit] mid station credit registers and [llength $gates] of their gates moved to the station"
+
 # Remove the placer's buffers from the nets of the moved cells
 # The timing-driven global placer buffered those nets for the cells' old
 # places, up to 500 um away. The resizer buffers them again from the new ones.
