@@ -6,12 +6,28 @@ source $::env(FLOW_LIB)/route_timing.tcl
 # The first global route ends with a few GCells one track over where the
 # east strip meets u_run5 (-allow_congestion in GLOBAL_ROUTE_ARGS), and each
 # incremental round after a repair would otherwise stop on them.
+# An incremental round that ends with congestion can leave the router without
+# routes (EST-0005 at the next parasitics estimate), so the whole design is
+# then routed again.
 rename global_route global_route_strict
 proc global_route {args} {
-    if {[lsearch -exact $args -end_incremental] >= 0} {
-        lappend args -allow_congestion
+    if {[lsearch -exact $args -end_incremental] < 0} {
+        global_route_strict {*}$args
+        return
     }
-    global_route_strict {*}$args
+    global_route_strict {*}$args -allow_congestion
+    if {![grt::have_routes]} {
+        puts "route: no routes after the incremental round, routing the design again"
+        global_route_strict {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
+}
+rename estimate_parasitics estimate_parasitics_unchecked
+proc estimate_parasitics {args} {
+    if {[lsearch -exact $args -global_routing] >= 0 && ![grt::have_routes]} {
+        puts "route: no routes before the parasitics estimate, routing the design again"
+        global_route_strict {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
+    estimate_parasitics_unchecked {*}$args
 }
 
 # Bound the repair after global routing
