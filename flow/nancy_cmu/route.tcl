@@ -18,14 +18,14 @@ proc global_route {args} {
     global_route_strict {*}$args -allow_congestion
     if {![grt::have_routes]} {
         puts "route: no routes after the incremental round, routing the design again"
-        global_route_strict {*}$::env(GLOBAL_ROUTE_ARGS)
+        global_route_strict -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
     }
 }
 rename estimate_parasitics estimate_parasitics_unchecked
 proc estimate_parasitics {args} {
     if {[lsearch -exact $args -global_routing] >= 0 && ![grt::have_routes]} {
         puts "route: no routes before the parasitics estimate, routing the design again"
-        global_route_strict {*}$::env(GLOBAL_ROUTE_ARGS)
+        global_route_strict -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
     }
     estimate_parasitics_unchecked {*}$args
 }
