@@ -47,7 +47,7 @@ run_reader
      - 21.15 mW
      - 21.03 mW
 
-The clock changes cut the hold buffers at the tree to a third and gave back the point of utilization, but routing undid part of the gain. Global routing took the gated clock of the decoder's ``ring[2]`` slots around the inner SRAM column: the branch's driver stands east of the column at (93.7, 38.3) um, most of its leaves in the 24 um channel between the columns, and the horizontal tracks over the column (M6 only, since the SRAMs block M1 to M4) are taken by the read data and the outer stream. Its guides climb to y = 112 um above the SRAM group and come back, and the leaves at the far end see 184 ps of wire delay at FF (``clkbuf_leaf_0`` of that clock). The scan hops into those slots make the worst hold paths (-95.0 ps), and the same leaves break the slew limit (0.446 ns at FF). The outer stream's input registers, whose late and slow clock pins fail port skew and clock slew, are also fed across the SRAM group, so they may share the cause. Their clock nets were not traced in this run. The next partition run must keep clock nets off the SRAM crossing, for example with the level-one buffers of a branch placed on the side of its leaves.
+The clock changes cut the hold buffers at the tree to a third and gave back the point of utilization, but routing undid part of the gain. Global routing took the gated clock of the decoder's ``ring[2]`` slots around the inner SRAM column: the branch's driver stands east of the column at (93.7, 38.3) um, most of its leaves in the 24 um channel between the columns, and the horizontal tracks over the column (M6 only, since the SRAMs block M1 to M4) are taken by the read data and the outer stream. Its guides climb to y = 112 um above the SRAM group and come back, and the leaves at the far end see 184 ps of wire delay at FF (``clkbuf_leaf_0`` of that clock). The scan hops into those slots make the worst hold paths (-95.0 ps), and the same leaves break the slew limit (0.446 ns at FF). The outer stream's input registers, whose late and slow clock pins fail port skew and clock slew, are also fed across the SRAM group, so they may share the cause. Their clock nets were not traced in this run. The crossing is near its capacity: 840 nets have pins on both sides of the inner column, and global routing gives M6 over the column 6 tracks in each 0.57 um GCell, about 985 over the column's 93.6 um, of which M6 straps cover 10 um. The next partition run must keep clock nets off the SRAM crossing, for example with the level-one buffers of a branch placed on the side of its leaves, or take signal nets off it.
 
 nancy_cmu
 ---------
