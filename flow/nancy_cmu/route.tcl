@@ -30,11 +30,12 @@ proc estimate_parasitics {args} {
     estimate_parasitics_unchecked {*}$args
 }
 
-# Bound the repair after global routing
-# Its hold repair went on at about 18 rounds a minute over 1,074 endpoints,
-# most of them a few ps short, and would have held detailed routing back by
-# an hour. What it leaves is for an ECO on the routed database.
+# Repair setup only after global routing
+# The hold repair at this stage ignores -max_iterations: on 1,123 endpoints it
+# went on at about four rounds a minute and was past 300 rounds after an hour,
+# which held detailed routing back by hours. Hold is repaired by the ECO on the
+# routed database, with extracted parasitics.
 rename repair_timing_helper repair_timing_helper_unbounded
 proc repair_timing_helper {args} {
-    repair_timing_helper_unbounded -max_iterations 300 {*}$args
+    repair_timing_helper_unbounded -setup -max_iterations 300 {*}$args
 }
