@@ -129,6 +129,17 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - not routed
      - 198,245
 
+   * - r08
+     - ``aa4faa6``
+     - run_reader
+     - sign-off (FAIL)
+     - -41.5 (sign-off)
+     - -474.9
+     - -95.0 (sign-off, FF, 289 endpoints)
+     - 0
+     - 2 router markers
+     - 22,313 (54.05%)
+
 Records
 -------
 
@@ -140,3 +151,4 @@ Records
 * `r05: run_reader routed <r05_partition_route.rst>`_
 * `r06: nancy_cmu clock trunk and route <r06_top_route.rst>`_
 * `r07: nancy_cmu in its strip, with trees below the taps <r07_top_strip_and_clock.rst>`_
+* `r08: both levels rebuilt, partition clock and scan changes <r08_rebuild.rst>`_
