@@ -23,7 +23,7 @@ The design is **not signed off**. `run_reader` is scanned, clocked, routed and s
 | SLVT share | at most 32% of cells | 0% (LVT only) | `scripts/vt_mix.tcl` on the scanned netlists |
 | static IR drop | 1.0% partition, 2.0% top | run_reader: `ir` passes at 1.5 mW a SRAM, an estimate on an abstract SRAM model; top not signed off | r08 |
 | DRC, LVS, antennas | clean | run_reader: DRC and LVS pass; the router's checker finds two M4 spacing markers at SRAM pins; the kit has no antenna rules | r08 |
-| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the routed netlist; 8 x about 4,926 and 1 x 498 on the top's scanned netlist | `scripts/scan_shift.py`, r05 |
+| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the routed netlist of r08 (75 s); 8 x about 4,926 and 1 x 498 on the top's scanned netlist | `scripts/scan_shift.py`, r08 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
 | mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 16, run_reader 28 and 19 | CI, commit `cc7faf4` |
 
