@@ -64,3 +64,15 @@ On the same placed views, global routing and its repair ran through, but the par
     [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
 The incremental rounds ended with the few GCells of overflow that ``-allow_congestion`` lets through, and the router then held no routes. ``flow/nancy_cmu/route.tcl`` now routes the whole design again whenever the router has no routes after an incremental round or before a parasitics estimate. On the second trial that happened once, before the last estimate, and cost 484 s.
+
+On the routed partition's views (mean register latency 268.7 ps at SS and 183.0 ps at FF), ``make nancy_cmu-final`` took the top through synthesis (41,495 cells, 175 s), the floorplan (66 s), placement (56,705 cells with scan) and the clock tree (349 s, 62,506 cells). After balancing, the taps' registers lie between 634.9 and 692.1 ps at SS and between 412.3 and 438.8 ps at FF. The clock stage's setup repair ended at +1.2 ps. Its hold repair found 1,512 endpoints and stopped after 207 buffers with -60.6 ps left (RSZ-0064), against 3,988 buffers and -11.0 ps in r07. The worst endpoint, ``fill_tid[2]`` into ``u_fill_west_station.beat_valid[5]``, was timed in a session of its own at FF with placement parasitics and the tree's M5 wire model:
+
+::
+
+    u_root_west_buffer/head_entry[21]$_DFF_P_/CLK   394.3   reference of the port delays
+    u_fill_west_station.beat_valid[5]$_SDFF_PN0_/CLK 493.6
+    slack (VIOLATED)                                 -53.9
+
+The west station's registers see the clock about 100 ps after the register from which the port delays count, while the path from the pin has 215 ps of setup slack in that session. The repair was not traced further.
+
+After global routing, ``repair_design`` with the 25% slew margin took 1,024 s, setup repair ended at -7.9 ps on the west station's data clock gate enable, and the hold repair faced 1,123 endpoints (worst -62.5 ps, the root's input buffers behind ``u_run2`` and ``u_run3``). It ignored ``-max_iterations 300``: after 310 rounds in about an hour TNS had gone from -22.4 to -12.4 ns. That run was stopped, and ``route.tcl`` now repairs setup alone after global routing and leaves hold to the ECO on the routed database.
