@@ -73,6 +73,6 @@ On the routed partition's views (mean register latency 268.7 ps at SS and 183.0 
     u_fill_west_station.beat_valid[5]$_SDFF_PN0_/CLK 493.6
     slack (VIOLATED)                                 -53.9
 
-The west station's registers see the clock about 100 ps after the register from which the port delays count, while the path from the pin has 215 ps of setup slack in that session. The repair was not traced further.
+The west station's registers see the clock about 100 ps after the register from which the port delays count, and the same path has 215 ps of setup slack in that FF session. Its setup slack at SS and the reason the repair stopped were not traced.
 
 After global routing, ``repair_design`` with the 25% slew margin took 1,024 s, setup repair ended at -7.9 ps on the west station's data clock gate enable, and the hold repair faced 1,123 endpoints (worst -62.5 ps, the root's input buffers behind ``u_run2`` and ``u_run3``). It ignored ``-max_iterations 300``: after 310 rounds in about an hour TNS had gone from -22.4 to -12.4 ns. That run was stopped, and ``route.tcl`` now repairs setup alone after global routing and leaves hold to the ECO on the routed database.
