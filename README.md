@@ -4,13 +4,13 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![run_reader routed: four SRAMs in the outer south corner, decoder and merge node along the inner edge](runs/pictures/run_reader_route.png)
 
-The design is **not signed off**. `run_reader` is scanned, clocked, routed and streamed to GDS by `make run_reader-final`, with two router markers left on M4 at SRAM pins. Its latest full `signoff run --record` (r08) ended SIGNOFF FAIL with 23 checks passed (DRC, LVS, equivalence, IR drop, power, gate-level simulation, mutants and coverage among them), electrical failed and three open (routing, slack, clocks), and each miss stands in `signoff/pending`. The top is built by `make nancy_cmu-final` against the routed partition's views. In r08 it was placed with its logic in the top-logic strip, clocked from a trunk with a tree under each tap and clock gate, and globally routed. TOP_STATUS
+The design is **not signed off**. `run_reader` is scanned, clocked, routed and streamed to GDS by `make run_reader-final`, with two router markers left on M4 at SRAM pins. Its latest full `signoff run --record` (r08) ended SIGNOFF FAIL with 23 checks passed (DRC, LVS, equivalence, IR drop, power, gate-level simulation, mutants and coverage among them), electrical failed and three open (routing, slack, clocks), and each miss stands in `signoff/pending`. The top is built by `make nancy_cmu-final` against the routed partition's views. In r08 it was placed with its logic in the top-logic strip, clocked from a trunk with a tree under each tap and clock gate, and globally routed with 16 GCells over on six nets, all on the east edge of `u_run5` (x 1,110 to 1,113 um, y 25 to 57 um). Its detailed routing had not finished when this session's build ended, so there is no top GDS, no top sign-off verdict and no flat timing on extracted parasitics yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader routed, sign-off: -41.5 ps, 48 endpoints (decoder window offset). TOP_SETUP | r08 |
+| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader routed, sign-off: -41.5 ps, 48 endpoints (decoder window offset). nancy_cmu after global routing and its setup repair, the flow's figure: -7.9 ps, 1 endpoint (west station data clock gate enable) | r08 |
 | hold at SS and FF | met | run_reader routed, sign-off: -31.8 ps at SS (1 endpoint), -95.0 ps at FF (289 endpoints, scan paths into the decoder slots on a detoured clock net). nancy_cmu after its clock tree and 207 hold buffers, the flow's figure: -60.6 ps, 1,512 endpoints before the repair; hold after routing is left to the ECO | r08 |
 | sustained rate | at least 0.85 input entries a cycle | 0.989 at `ENTRY_BUFFER_DEPTH` = 2 | bench `+test=workload`, commit `9fe8f57` |
 | one run alone through every hop | one entry a cycle | 0.969 | bench `+test=hop`, commit `9e22acd` |
@@ -75,7 +75,7 @@ This is what continuous integration runs. It checks the model, that the bench ca
 Each item below is work that has not been done or a target that is not met yet. The run records give the figures.
 
 - The top has not been run through `signoff run`, so flat timing across both levels on extracted parasitics, the bus segment slack and the project's netlist checks on the top's final netlist are not done either.
-- Global routing of the top ends with 11 GCells one track over where the east strip meets `u_run5`, on four nets of the east station, where the strip is full (r07).
+- Global routing of the top ends with 16 GCells one track over on six nets, all on the east edge of `u_run5` (r08). Each net climbs M7 over the partition and then needs a horizontal step out of it through GCells that have no horizontal capacity. Detailed routing is left to resolve them.
 - After global routing the top repairs setup only. Its hold repair there ignores the round limit and was still running after an hour on 1,123 endpoints (worst -62 ps, the root's input buffers behind `u_run2` and `u_run3`), so hold is left to an ECO on the routed database, which has not been run (r08).
 - The top's hold repair at the clock tree stopped after 207 buffers (RSZ-0064) with 1,512 endpoints short before it and -60.6 ps left. Its worst endpoints are `fill_tid` into the west station's run valids, whose registers see the clock about 100 ps after the register from which the port delays count, at FF with placement parasitics (r08).
 - The partition's worst hold paths and its clock slew misses at FF sit on a gated clock net that crosses the inner SRAM column, where 840 nets compete for about 985 M6 tracks, and that global routing detoured. Its port skew and the clock slew of the outer stream's registers were not traced (r08).
