@@ -75,7 +75,7 @@ This is what continuous integration runs. It checks the model, that the bench ca
 Each item below is work that has not been done or a target that is not met yet. The run records give the figures.
 
 - The top has not been run through `signoff run`, so flat timing across both levels on extracted parasitics, the bus segment slack and the project's netlist checks on the top's final netlist are not done either.
-- Global routing of the top ends with 16 GCells one track over on six nets, all on the east edge of `u_run5` (r08). Each net climbs M7 over the partition and then needs a horizontal step out of it through GCells that have no horizontal capacity. Detailed routing is left to resolve them.
+- Global routing of the top ends with 16 GCells one track over on six nets, all on the east edge of `u_run5` (r08). The one such net examined, on the trial with placed partition views, climbed M7 over the partition from a repeater in the south corridor and then stepped east out of it through GCells that have no horizontal capacity. Detailed routing is left to resolve them.
 - After global routing the top repairs setup only. Its hold repair there ignores the round limit and was still running after an hour on 1,123 endpoints (worst -62 ps, the root's input buffers behind `u_run2` and `u_run3`), so hold is left to an ECO on the routed database, which has not been run (r08).
 - The top's hold repair at the clock tree stopped after 207 buffers (RSZ-0064) with 1,512 endpoints short before it and -60.6 ps left. Its worst endpoints are `fill_tid` into the west station's run valids, whose registers see the clock about 100 ps after the register from which the port delays count, at FF with placement parasitics (r08).
 - The partition's worst hold paths and its clock slew misses at FF sit on a gated clock net that crosses the inner SRAM column, where 840 nets compete for about 985 M6 tracks, and that global routing detoured. Its port skew and the clock slew of the outer stream's registers were not traced (r08).
