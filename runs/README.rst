@@ -140,6 +140,17 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 2 router markers
      - 22,313 (54.05%)
 
+   * - r08
+     - ``496165f``
+     - nancy_cmu
+     - detailed routing started
+     - -7.9 (flow, global route)
+     - -7.9
+     - -60.6 (flow, clock tree, 207 buffers); not repaired after global routing
+     - 16 GCells (290 tracks)
+     - not routed
+     - 198,245
+
 Records
 -------
 
