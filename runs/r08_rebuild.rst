@@ -77,4 +77,4 @@ The west station's registers see the clock about 100 ps after the register from 
 
 After global routing, ``repair_design`` with the 25% slew margin took 1,024 s, setup repair ended at -7.9 ps on the west station's data clock gate enable, and the hold repair faced 1,123 endpoints (worst -62.5 ps, the root's input buffers behind ``u_run2`` and ``u_run3``). It ignored ``-max_iterations 300``: after 310 rounds in about an hour TNS had gone from -22.4 to -12.4 ns. That run was stopped, and ``route.tcl`` now repairs setup alone after global routing and leaves hold to the ECO on the routed database.
 
-The second route run (setup repair only) took 255 s for pin access and 508 s for global routing, which ended with 287 tracks of overflow (282 on M6) in 16 GCells on six nets, all on the east edge of ``u_run5`` between y = 25 and 57 um. Setup repair ended at -7.9 ps on ``u_fill_west_station.u_data_gate.u_icg/ENA``. As on the trial, the router held no routes before the last parasitics estimate, and the fallback routed the design again in 506 s with the same 16 GCells. Detailed routing started at 18:37 on 14 threads.
+The second route run (setup repair only) took 255 s for pin access and 508 s for global routing, which ended with 287 tracks of overflow (282 on M6) in 16 GCells on six nets, all on the east edge of ``u_run5`` between y = 25 and 57 um. Setup repair ended at -7.9 ps on ``u_fill_west_station.u_data_gate.u_icg/ENA``. As on the trial, the router held no routes before the last parasitics estimate, and the fallback routed the design again in 506 s with the same 16 GCells. Detailed routing started on 14 threads and was at 60% of its first iteration (8,481 violations) after 15 minutes, when the build was stopped, so the top has no routed database or GDS from this run.
