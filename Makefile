@@ -14,14 +14,15 @@ SHELL := /usr/bin/env bash
 # command line. DFFHQx4 is added because it has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Run ORFS for one level, writing under build/LEVEL
+# Run ORFS for one level, writing under build/LEVEL, or under build/LEVEL/eco
+# for the ECO
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(BUILD)/$(1) \
-	RESULTS_DIR=$(BUILD)/$(1)/results \
-	LOG_DIR=$(BUILD)/$(1)/logs \
-	REPORTS_DIR=$(BUILD)/$(1)/reports \
-	OBJECTS_DIR=$(BUILD)/$(1)/objects \
+	WORK_HOME=$(BUILD)/$(1)$(2) \
+	RESULTS_DIR=$(BUILD)/$(1)$(2)/results \
+	LOG_DIR=$(BUILD)/$(1)$(2)/logs \
+	REPORTS_DIR=$(BUILD)/$(1)$(2)/reports \
+	OBJECTS_DIR=$(BUILD)/$(1)$(2)/objects \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -35,6 +36,7 @@ place_inputs = $(common_inputs) $(wildcard flow/$(1)/place.tcl flow/$(1)/resize.
 cts_inputs = $(common_inputs) $(wildcard flow/$(1)/clock_prepare.tcl flow/$(1)/corridors.tcl) flow/$(1)/clock.tcl $(if $(filter nancy_cmu,$(1)),flow/lib/clock_tree.tcl flow/nancy_cmu/repair_limit.tcl)
 route_inputs = $(common_inputs) $(wildcard flow/$(1)/route.tcl) flow/lib/route_timing.tcl
 final_inputs = $(common_inputs)
+eco_inputs = $(common_inputs) flow/$(1)/eco.tcl flow/lib/eco.tcl flow/lib/flow.tcl
 abstract_inputs = $(common_inputs) flow/lib/abstract.tcl flow/lib/flow.tcl flow/lib/clock_tree.tcl
 
 # Start the top from the partition's views
@@ -174,14 +176,37 @@ handoff: run_reader-abstract nancy_cmu-abstract
 		echo "handoff: $$level views in $(BUILD)/handoff/$$level"; \
 	done
 
-# Repair a level's routed database by ECO, at the slow corner with the
-# parasitics that sign-off extracted from it
-.PHONY: run_reader-eco nancy_cmu-eco
-run_reader-eco nancy_cmu-eco:
-	$(call orfs,$(@:-eco=)) run RUN_SCRIPT=$(CURDIR)/flow/$(@:-eco=)/eco.tcl RUN_LOG_NAME_STEM=eco CORNER=WC \
-		ECO_ODB=$(BUILD)/$(@:-eco=)/results/6_final.odb ECO_OUT_ODB=$(BUILD)/$(@:-eco=)/results/7_eco.odb \
-		ECO_SPEF=$(BUILD)/signoff/$(@:-eco=)/parasitics/slow.spef ECO_DRC_REPORT=$(BUILD)/$(@:-eco=)/reports/eco_drc.rpt \
-		ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+# Repair a level's routed database by ECO, with the parasitics that sign-off
+# extracted from it, and stream the result under build/LEVEL/eco
+# The repaired database takes the place of the fill stage's, so the flow's own
+# final report writes its netlist, SPEF and GDS.
+define eco_rules
+.PHONY: $(1)-eco
+$(1)-eco: $(BUILD)/$(1)/eco/results/6_final.gds
+
+$(BUILD)/$(1)/keys/eco: $(BUILD)/$(1)/keys/final FORCE
+	$$(call write_key,$$(call eco_inputs,$(1)),$(BUILD)/$(1)/keys/final)
+
+$(BUILD)/$(1)/eco/results/6_final.gds: $(BUILD)/$(1)/keys/eco | $(BUILD)/$(1)/results/6_final.gds
+	@for corner in SS FF; do \
+		test -f $(BUILD)/signoff/$(1)/parasitics/$$$$corner.spef || \
+			{ echo "$(1)-eco: no sign-off parasitics for $$$$corner; run make signoff-$(1) first"; exit 1; }; \
+	done
+	mkdir -p $(BUILD)/$(1)/eco/results
+	cp $(BUILD)/$(1)/results/6_1_fill.sdc $(BUILD)/$(1)/results/6_final.sdc $(BUILD)/$(1)/eco/results/
+	@echo "$(1)-eco: started at $$$$(date +%T)"
+	@start=$$$$(date +%s); \
+	$(call orfs,$(1),/eco) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_ODB=$(BUILD)/$(1)/results/6_final.odb ECO_OUT_ODB=$(BUILD)/$(1)/eco/results/6_1_fill.odb \
+		ECO_SPEF_SLOW=$(BUILD)/signoff/$(1)/parasitics/SS.spef ECO_SPEF_FAST=$(BUILD)/signoff/$(1)/parasitics/FF.spef \
+		ECO_DRC_REPORT=$(BUILD)/$(1)/eco/reports/eco_drc.rpt ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 && \
+	$(call orfs,$(1),/eco) do-6_report do-gds; \
+	status=$$$$?; \
+	echo "$(1)-eco: ended after $$$$(( $$$$(date +%s) - start )) s with status $$$$status"; \
+	exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 .PHONY: synth floorplan place cts route final flow-ci
 synth: $(LEVELS:%=%-synth)
@@ -207,8 +232,8 @@ CHECKS := $(BUILD)/checks
 RUN_READER_FINAL := $(BUILD)/run_reader/results
 NANCY_CMU_FINAL := $(BUILD)/nancy_cmu/results
 
-.PHONY: signoff signoff-run_reader signoff-nancy_cmu checks
-signoff: signoff-run_reader signoff-nancy_cmu
+.PHONY: signoff signoff-run_reader signoff-nancy_cmu signoff-run_reader_eco signoff-nancy_cmu_eco checks
+signoff: signoff-run_reader_eco signoff-nancy_cmu_eco
 	$(MAKE) --no-print-directory checks
 
 signoff-run_reader: run_reader-final
@@ -216,6 +241,15 @@ signoff-run_reader: run_reader-final
 
 signoff-nancy_cmu: nancy_cmu-final signoff-run_reader
 	signoff run signoff/nancy_cmu.toml
+
+# Each ECO starts from its level's sign-off parasitics
+signoff-run_reader_eco: signoff-run_reader
+	$(MAKE) --no-print-directory run_reader-eco
+	signoff run signoff/run_reader_eco.toml
+
+signoff-nancy_cmu_eco: signoff-nancy_cmu
+	$(MAKE) --no-print-directory nancy_cmu-eco
+	signoff run signoff/nancy_cmu_eco.toml
 
 # Utilization, Vt mix, scan shift, four-state reset, latencies, flat timing
 checks:
@@ -230,7 +264,8 @@ checks:
 	mkdir -p $(CHECKS)/flat_timing_inputs
 	cp $(BUILD)/signoff/run_reader/layout/final.v $(CHECKS)/flat_timing_inputs/run_reader_final.v
 	cp $(BUILD)/signoff/nancy_cmu/layout/final.v $(CHECKS)/flat_timing_inputs/nancy_cmu_final.v
-	for level in $(LEVELS); do for corner in slow fast; do \
-		cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(CHECKS)/flat_timing_inputs/$${level}_$$corner.spef || exit 1; \
-	done; done
+	for level in $(LEVELS); do \
+		cp $(BUILD)/signoff/$$level/parasitics/SS.spef $(CHECKS)/flat_timing_inputs/$${level}_slow.spef || exit 1; \
+		cp $(BUILD)/signoff/$$level/parasitics/FF.spef $(CHECKS)/flat_timing_inputs/$${level}_fast.spef || exit 1; \
+	done
 	FLAT_TIMING_OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh $(CHECKS)/flat_timing_inputs

@@ -267,3 +267,10 @@ Cells and sizing
 ----------------
 
 Standard cells are LVT, with SLVT on at most 32% of the cells of each level and of the whole design. The depth of each partition's entry buffer, ``ENTRY_BUFFER_DEPTH``, moves the partition's size most. It is planned at 4, and 2 to 6 are accepted. It is set to 2, the depth whose partition comes nearest 23,000 cells. The workload reaches 0.989 input entries a cycle at depth 2 (0.993 at depth 4). The partition still synthesizes well above the estimate, mainly because the decoder's byte aligner, the five-entry hop buffer and the two CRC steps are larger than planned, and the run records give the counts per unit.
+
+Timing ECO
+----------
+
+Each level's last hold and setup misses are repaired on its routed database, not by running the flow again. ``make LEVEL-eco`` reads ``6_final.odb`` with the slow and fast parasitics that ``signoff run`` extracted from it, locks every placed cell, and runs ``repair_design``, setup repair and hold repair with 10 ps of margin. Only the new and resized cells are legalized, and only the nets whose pins changed lose their wires and are routed again. The repaired database replaces the fill stage's, so the flow's final report writes its netlist, SPEF and GDS under ``build/LEVEL/eco/results``. The ECO uses the flow SDC, in which ``scan_en`` is free, so the scan paths get their hold repair too.
+
+``signoff/LEVEL_eco.toml`` signs off the result with the same limits and settings as the base level and a ``[frozen]`` table: ports, pins, pin order, outline, logic and clock tree must match the routed database, and no cell that it holds may move or go, except the fill cells, which are placed again. The top is built on the base partition's views, because the partition's ECO changes only cells inside it.

@@ -1,44 +1,6 @@
-include = "signoff/run_reader.limits.toml"
-design = "designs/run_reader.json"
+include = ["signoff/run_reader.limits.toml", "signoff/run_reader.common.toml"]
 
 [files]
 synth = "build/run_reader/results/1_synth.v"
 odb = "build/run_reader/results/6_final.odb"
 gds = "build/run_reader/results/6_final.gds"
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.sv"]
-
-# Scan is stitched in the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops become scan flops before placement and are stitched into chains by location after global placement; the RTL declares the scan ports and ties scan_out low"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/run_reader.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/run_reader.shift.sdc"]
-
-# partition port budgets: every port is registered at its pin, so 25% of the
-# period stays inside and the rest belongs to the top (implementation plan, Partition port budgets)
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.833]
-output_ns = [0.0, 0.833]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0, 50]
-output_pct = [0, 50]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10

@@ -5,15 +5,21 @@
 proc eco_round {sdc} {
     set block [ord::get_db_block]
 
-    # Time the database with the sign-off parasitics of this session's corner
+    # Time the database with the sign-off parasitics of each corner
+    # The flow's corners are WC and BC, which sign-off calls SS and FF.
     set ::clock_tree_built 1
+    source $::env(PLATFORM_DIR)/setRC.tcl
     read_sdc $sdc
-    if {![file exists $::env(ECO_SPEF)]} {
-        error "eco: no parasitics at $::env(ECO_SPEF)"
+    foreach {corner spef} [list WC $::env(ECO_SPEF_SLOW) BC $::env(ECO_SPEF_FAST)] {
+        if {![file exists $spef]} {
+            error "eco: no parasitics at $spef"
+        }
+        read_spef -corner $corner $spef
     }
-    read_spef $::env(ECO_SPEF)
+    puts "eco: before the repair"
     report_worst_slack -max
     report_worst_slack -min
+    report_tns
 
     # Hold the existing cells in place
     remove_fillers
@@ -40,6 +46,10 @@ proc eco_round {sdc} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+    puts "eco: after the repair, before routing"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
 
     # Route again only the nets whose pins changed
     set rerouted 0
@@ -54,7 +64,7 @@ proc eco_round {sdc} {
     }
     puts "eco: $rerouted nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $::env(ECO_DRC_REPORT)
+    detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 
     # Fill and connect the supplies again
     filler_placement $::env(FILL_CELLS)
