@@ -64,7 +64,11 @@ proc eco_round {sdc} {
     }
     puts "eco: $rerouted nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+
+    # Stop the router after ten rounds
+    # The first ECO of run_reader sat at 8 to 10 markers from the third round
+    # to the fourteenth, each round costing up to ten minutes.
+    detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 10 -verbose 1
 
     # Fill and connect the supplies again
     filler_placement $::env(FILL_CELLS)
