@@ -48,8 +48,8 @@ reason = "asynchronous assertion, release through the ring domain's two-flop res
 
 # Scan is stitched in the layout
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_run*/scan_in*"]
+hold = { scan_en = 0, "u_run*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops before placement and are stitched into chains by location after global placement; the RTL declares the scan ports, ties scan_out low and ties the partitions' scan inputs low, which the chains then drive"
 
