@@ -18,8 +18,33 @@ proc global_route {args} {
     global_route_strict {*}$args
 }
 
+# Hold the detailed router to the top's signal layers
+# It otherwise takes the global router's range, which reaches M8.
+rename detailed_route detailed_route_unbounded
+proc detailed_route {args} {
+    detailed_route_unbounded -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) {*}$args
+}
+
 # Repair the routed database in one round
 # The flow SDC leaves scan_en free, so the shift paths get their hold repair.
 read_db $::env(ECO_ODB)
+
+# Route again the signal nets that the flow's router took onto M8
+set block [ord::get_db_block]
+set m8 [[ord::get_db_tech] findLayer M8]
+set lifted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        if {[$decoder getLayer] eq $m8} {
+            odb::dbWire_destroy [$net getWire]
+            incr lifted
+            break
+        }
+    }
+}
+puts "eco: $lifted nets with wires on M8 to route again"
 eco_round $::env(FLOW_SDC)
 write_db $::env(ECO_OUT_ODB)
