@@ -263,6 +263,8 @@ Power
 
 ``run_reader`` has M1 and M2 rails, M5 vertical and M6 horizontal straps, and its supply pins on M6. M5 straps cross the SRAMs to join their M4 supply pins. ``nancy_cmu`` has rails and M5 and M6 straps in its own areas, and M8 horizontal and M9 vertical straps over the whole die, with vias down to the partitions' M6 pins. The specification allows 3% of static drop on each rail, shared between the levels because their drops add: 1.0% inside ``run_reader`` from its pins, and 2.0% at the top from the bumps to the partition pins and top cells. Each SRAM is taken at 1.5 mW, which is an estimate on an abstract model.
 
+The top is fed from flip-chip bumps in two rows along the strip, VDD and VSS alternating in a checkerboard about 50 um apart, each bump a 16 um pad over one M9 strap of its net. Sign-off feeds each bump at five points along that strap. With bumps 100 um apart and one point each, the routed top of r09 dropped 30 to 55 mV on both nets away from any local fault, against the 14 mV that 2.0% allows.
+
 Cells and sizing
 ----------------
 

@@ -4,7 +4,7 @@
 # Prints the [power] sources of signoff/nancy_cmu.toml: VDD and VSS bumps in a
 # checkerboard of BUMP_PITCH_X by two rows. Each bump is centred on the M9
 # strap of its net nearest its grid place, and fed at every strap of its net
-# under a 16 um pad.
+# under a 16 um pad, at five points along the 16 um that the pad covers.
 set pitch_x [expr {[info exists ::env(BUMP_PITCH_X)] ? $::env(BUMP_PITCH_X) : 100.0}]
 set pad 16.0
 
@@ -56,7 +56,9 @@ for {set column 0} {$column < $columns} {incr column} {
         set fed 0
         foreach centre $centres {
             if {abs($centre - $nearest) <= $pad / 2} {
-                lappend points($net_name) [format {["M9", %.3f, %.3f]} $centre $y]
+                foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
+                    lappend points($net_name) [format {["M9", %.3f, %.3f]} $centre [expr {$y + $offset}]]
+                }
                 incr fed
             }
         }

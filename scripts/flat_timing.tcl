@@ -223,7 +223,10 @@ if {$parasitics eq "spef"} {
         if {![dict exists $names $section]} {
             continue
         }
-        set many [expr {[llength [dict get $names $section]] > 1000}]
+        # Skip the search for loads only when a whole SPEF is missing. The
+        # routed top of r09 has 1,293 loadless drivers, mostly the clock tree's
+        # dummy loads (clkload*).
+        set many [expr {[llength [dict get $names $section]] > 10000}]
         foreach name [dict get $names $section] {
             set spef [expr {[regexp {^(u_run[0-9]+)/} $name -> copy] && $copy in $copies ? "$copy (run_reader SPEF)" : "nancy_cmu SPEF"}]
             if {!$many && $section eq "full"} {
