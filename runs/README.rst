@@ -151,6 +151,17 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - not routed
      - 198,245
 
+   * - r09
+     - ``2d26694``
+     - nancy_cmu
+     - sign-off (FAIL)
+     - -5.3 (sign-off)
+     - -8.6
+     - -102.4 (sign-off, FF, 805 endpoints)
+     - 16 GCells (290 tracks), resolved by detailed routing
+     - 0 router markers; 1 deck marker (M8.S.5); 111 nets on M8
+     - 198,245
+
 Records
 -------
 
@@ -163,3 +174,4 @@ Records
 * `r06: nancy_cmu clock trunk and route <r06_top_route.rst>`_
 * `r07: nancy_cmu in its strip, with trees below the taps <r07_top_strip_and_clock.rst>`_
 * `r08: both levels rebuilt, partition clock and scan changes <r08_rebuild.rst>`_
+* `r09: nancy_cmu routed and signed off, first run_reader ECO <r09_top_signoff.rst>`_

@@ -1,4 +1,18 @@
 name,figure,value
+nancy_cmu,bench_input_entries_per_cycle,0.989
+nancy_cmu,cell_area_um2,8296.66
+nancy_cmu,core_area_um2,195433
+nancy_cmu,die_area_um2,198245
+nancy_cmu,excepted_endpoints,1380
+nancy_cmu,exceptions,18
+nancy_cmu,hold_slack_ns,-0.102403
+nancy_cmu,max_delays_ns,31.333
+nancy_cmu,period_ns,1.111
+nancy_cmu,power_mw,152.128
+nancy_cmu,setup_slack_ns,-0.0053
+nancy_cmu,synth_cells,41489
+nancy_cmu,timed_endpoints,48010
+nancy_cmu,wire_length_um,890528
 run_reader,bench_input_entries_per_cycle,0.989
 run_reader,cell_area_um2,5416.11
 run_reader,core_area_um2,21675.7
