@@ -27,14 +27,19 @@ proc eco_round {sdc} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend held $inst
+            lappend held [$inst getName]
         }
     }
 
-    # Record the pins of every net before the repair
+    # Record the pins of every net, and the master and place of every cell
     set before [dict create]
     foreach net [$block getNets] {
         dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+    set cells [dict create]
+    foreach name $held {
+        set inst [$block findInst $name]
+        dict set cells $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 
     # Repair on the routed parasitics
@@ -42,20 +47,50 @@ proc eco_round {sdc} {
     repair_design
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+    # Free the resized cells for legalization
+    # A locked cell that the repair upsized grows in place over its neighbour,
+    # and the first run_reader ECO left 40 such overlaps.
+    set resized 0
+    foreach name $held {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $cells $name] 0]} {
+            $inst setPlacementStatus PLACED
+            incr resized
+        }
+    }
+    puts "eco: $resized resized cells to legalize"
     detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
+    foreach name $held {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
     puts "eco: after the repair, before routing"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
 
-    # Route again only the nets whose pins changed
+    # Route again the nets whose pins changed, or whose cells changed or moved
+    set touched [dict create]
+    foreach name $held {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $cells $name]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    dict set touched [$net getName] 1
+                }
+            }
+        }
+    }
     set rerouted 0
     foreach net [$block getNets] {
         set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-        if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne $pins} {
+        set changed [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne $pins}]
+        if {$changed || [dict exists $touched [$net getName]]} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }

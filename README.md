@@ -24,6 +24,7 @@ The design is **not signed off**. Both levels are scanned, clocked, routed and s
 | static IR drop | 1.0% partition, 2.0% top | run_reader: `ir` passes at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r08). nancy_cmu: VDD 18.5%, VSS 2.68% with bumps 50 um apart (`--only ir`, r09 layout), from a corridor rail that reaches its straps only at the channels | r08, r09 |
 | DRC, LVS, antennas | clean | run_reader: DRC and LVS pass; the router's checker finds two M4 spacing markers at SRAM pins (r08). nancy_cmu: LVS passes, the router's checker finds no marker, the deck one M8 spacing marker on a signal wire that belongs on M7 (r09). The kit has no antenna rules | r08, r09 |
 | scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the routed partition; 8 x 4,929 to 4,931 and 1 x 498 flops, shift passes on the routed top with the routed partitions (367 s) | `scripts/scan_shift.py`, r09 |
+| flat timing across both levels | met at SS and FF | setup -41.5 ps at SS (partition decoder); hold -66.6 ps at SS and -95.0 ps at FF; segment slack of every bus in the run record | `scripts/flat_timing.sh`, r09 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
 | mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 16, run_reader 28 and 19 | CI, commit `cc7faf4` |
 
