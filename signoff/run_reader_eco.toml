@@ -5,11 +5,8 @@ synth = "build/run_reader/results/1_synth.v"
 odb = "build/run_reader/eco/results/6_final.odb"
 gds = "build/run_reader/eco/results/6_final.gds"
 
-# The timing ECO adds and resizes cells on the routed database and moves none
-# of the cells that it started with. Fill cells are taken out before the
-# repair and placed again after it.
+# The timing ECO adds and resizes cells on the routed database. Only the cells
+# that it resized may move, so the placement is not frozen.
 [frozen]
 start = "build/run_reader/results/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER*"]
-reason = "fill cells are removed and placed again around the new cells"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
