@@ -162,6 +162,17 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 0 router markers; 1 deck marker (M8.S.5); 111 nets on M8
      - 198,245
 
+   * - r09
+     - ``718e6b9``
+     - run_reader ECO
+     - sign-off (FAIL: placement, LVS)
+     - -29.7 (sign-off)
+     - -280.2
+     - -37.7 (sign-off, FF, 195 endpoints)
+     - 0
+     - 8 router markers
+     - 22,313
+
 Records
 -------
 

@@ -98,7 +98,45 @@ run_reader timing ECO
 
 Detailed routing then ran over the whole partition on 3 threads beside the top's runs. The first run was stopped after fourteen rounds, because it sat at 8 to 10 markers from the third round on, at up to ten minutes a round. The router is now stopped after ten rounds. The second run took 7,583 s in all and left 8 markers: the two M4 spacing markers of r08 at SRAM pins, and six M1 spacing markers at new hold buffers and aligner cells.
 
-Its sign-off (``signoff/run_reader_eco.toml``) failed placement at once: 40 overlaps, each between a hold buffer that the setup or hold repair had upsized in place (BUFx2 to BUFx3) and its neighbour. The repair had resized cells that were still locked, so the legalizer did not move them. ``flow/lib/eco.tcl`` now frees every cell whose master changed before legalizing, and routes again each net of a cell that changed or moved. That version has not yet run to its end.
+Its sign-off (``signoff/run_reader_eco.toml``) failed placement at once: 40 overlaps, each between a hold buffer that the setup or hold repair had upsized in place (BUFx2 to BUFx3) and its neighbour. The repair had resized cells that were still locked, so the legalizer did not move them. ``flow/lib/eco.tcl`` now frees every cell whose master changed before legalizing, and routes again each net of a cell that changed or moved. That version has not yet run to its end. A trial of it on the same database legalized 56 resized cells and marked 1,404 nets for routing (against 1,294) before it was left routing when the session ended.
+
+The rest of that sign-off run, on the ECO database with the overlaps, against r08 on the database before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r08
+     - ECO
+   * - setup at SS
+     - -41.5 ps, 48 endpoints
+     - -29.7 ps, 56 endpoints
+   * - hold at FF
+     - -95.0 ps, 289 endpoints
+     - -37.7 ps, 195 endpoints (outer stream inputs)
+   * - hold at TT
+     - -70.3 ps
+     - -14.9 ps, 24 endpoints
+   * - slew
+     - 19 aligner pins at SS, 12 clock leaf pins at FF
+     - 8 clock leaf buffer inputs of the ring[2] gated clock, 0.446 ns at FF
+   * - capacitance
+     - 1 pin, 25.56 fF
+     - passes
+   * - port buffers
+     - pass
+     - ``scan_in[3]`` meets logic without a buffer
+   * - port skew, clock slew
+     - 104 ps, 279 ps
+     - 104 ps, 280 ps (the ECO does not touch the tree)
+   * - LVS
+     - pass
+     - 33 shorts, at the overlapping and upsized cells
+   * - frozen
+     - none
+     - 7 of 8: the fill cell exception matched nothing
+
+The hold repair moved the worst hold from the ring[2] scan paths to the outer stream's input ports, whose late clock leaves it did not repair. Why the port buffer of ``scan_in[3]`` no longer counts after the ECO was not traced.
 
 Flat timing and bus segments
 ----------------------------
