@@ -165,12 +165,12 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
    * - r09
      - ``718e6b9``
      - run_reader ECO
-     - sign-off (FAIL: placement, LVS)
+     - sign-off (FAIL, 20 passed)
      - -29.7 (sign-off)
      - -280.2
      - -37.7 (sign-off, FF, 195 endpoints)
      - 0
-     - 8 router markers
+     - 8 router markers, 37 shorts, 38 deck markers
      - 22,313
 
 Records

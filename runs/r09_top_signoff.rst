@@ -136,6 +136,8 @@ The rest of that sign-off run, on the ECO database with the overlaps, against r0
      - none
      - 7 of 8: the fill cell exception matched nothing
 
+The run ended SIGNOFF FAIL with 20 checks passed (IR, power, gate-level simulation, mutants, equivalence and rtl among them). Its layout checks found the overlaps again: 37 M1 shorts, the 8 router markers, and 38 markers of the deck in four base-layer rules (ACTIVE.S.2A, LIG.LISD.S.9A, NSELECT.PSELECT.AUX.1, V0.M1.AUX.3), which stock blocks do not break.
+
 The hold repair moved the worst hold from the ring[2] scan paths to the outer stream's input ports, whose late clock leaves it did not repair. Why the port buffer of ``scan_in[3]`` no longer counts after the ECO was not traced.
 
 Flat timing and bus segments
@@ -189,4 +191,4 @@ Segment slack in functional mode (ps), from ``build/checks/flat_timing/buses_fun
 Not run
 -------
 
-The top's timing ECO, which would repair the hold misses above and route the M8 nets again, has not run. The flow changes of this run (router bounded at M7, scan input buffers) take effect at the next top build. The partition's ECO sign-off is recorded above only as far as its placement failure.
+The top's timing ECO, which would repair the hold misses above and route the M8 nets again, has not run. The flow changes of this run (router bounded at M7, scan input buffers) take effect at the next top build. 
