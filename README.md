@@ -4,7 +4,7 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![nancy_cmu routed: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_route.png)
 
-The design is **not signed off**. Both levels are scanned, clocked, routed and streamed to GDS by `make final`. `run_reader` (r08) has two router markers left on M4 at SRAM pins, and its full `signoff run --record` ended SIGNOFF FAIL with 23 checks passed, electrical failed and routing, slack and clocks open. `nancy_cmu` (r09), built on the routed partition's views, routed with no router marker, and its full `signoff run --record` ended SIGNOFF FAIL with 18 checks passed (LVS, grid, placement, power, gate-level simulation, coverage and mutants among them). Of its eleven failures, structure, crossings, equiv and rtl were configuration settings and pass with `--only` on the same layout; the others are hold and a small setup miss, slew, one clock leaf net, 111 nets that the router put on M8 (with one DRC marker there), the static drop and the partition's own verdict. Every miss stands in `signoff/pending` with its figure. The timing ECO stage (`make LEVEL-eco`) has run on the partition, not yet on the top.
+The design is **not signed off**. Both levels are scanned, clocked, routed and streamed to GDS by `make final`. `run_reader` (r08) has two router markers left on M4 at SRAM pins, and its full `signoff run --record` ended SIGNOFF FAIL with 23 checks passed, electrical failed and routing, slack and clocks open. `nancy_cmu` (r09), built on the routed partition's views, routed with no router marker, and its full `signoff run --record` ended SIGNOFF FAIL with 18 checks passed (LVS, grid, placement, power, gate-level simulation, coverage and mutants among them). Of its eleven failures, structure, crossings, equiv and rtl were configuration settings and pass with `--only` on the same layout; the others are hold and a small setup miss, slew, one clock leaf net, 111 nets that the router put on M8 (with one DRC marker there), the static drop and the partition's own verdict. Every miss stands in `signoff/pending` with its figure. The timing ECO stage (`make LEVEL-eco`) has run on the partition, whose ECO sign-off ended SIGNOFF FAIL with 20 checks passed (hold at FF from -95.0 to -37.7 ps, setup from -41.5 to -29.7 ps) and failed placement, routing, DRC and LVS at cells that the repair upsized in place. The script is fixed but has not been rerun, and the top's ECO has not run.
 
 ## Targets and results
 
@@ -80,7 +80,7 @@ Each item below is work that has not been done or a target that is not met yet. 
 - The top's static drop is 18.5% on VDD (r09 layout). The south corridor's top rail under `u_run3` to `u_run5` lies above the ends of the M5 straps, which stop one rail short of the partitions' halo, and reaches them only at the channels. The floorplan or the grid must reach that rail. With the bumps now 50 um apart, the rest of the die drops 2.68% at most, still above the top's 2.0%.
 - The top's `scan_in[8]` has no port buffer (r09). `flow/nancy_cmu/scan.tcl` now buffers every scan input at its pin, which has not been built.
 - The partition's worst hold paths and its clock slew misses at FF sit on a gated clock net that crosses the inner SRAM column, where 840 nets compete for about 985 M6 tracks, and that global routing detoured. Its outer stream's input registers are spread from x = 1.5 to 123 um (the SRAM group fills the outer edge below y = 94.7 um), and the latest of them fail port skew (r08, r09).
-- The partition's ECO repaired setup to -9.6 ps and hold to -45.9 ps on the sign-off parasitics before routing, with 653 hold buffers. The hold repair stopped (RSZ-0064) with its worst endpoint at an outer stream input register, `u_outer/in_entry[116]`, for a reason not traced (r09). Its routing and sign-off are recorded in the run records.
+- The partition's ECO repaired setup to -9.6 ps and hold to -45.9 ps on the sign-off parasitics before routing, with 653 hold buffers. The hold repair stopped (RSZ-0064) with its worst endpoint at an outer stream input register, `u_outer/in_entry[116]`, for a reason not traced (r09). Its sign-off (r09) failed placement, routing, DRC and LVS where the repair upsized locked cells in place, 40 of them overlapping a neighbour. `flow/lib/eco.tcl` now legalizes resized cells and routes their nets again, and has not yet run to its end.
 - The misses of both levels' `signoff run` stand in `signoff/pending` with their figures.
 - Both levels are well above the cell estimates: the partition at 33,563 cells synthesized against 23,000, the top at 41,454 against 15,000 (decoder aligner, block packer, five-entry hop buffers, CRC steps), and the partition's hold repair adds about 6,500 buffers, most on the scan paths.
 - The SRAM clocks lead the registers that drive them by about 27 ps rather than the planned 40, because the tree offers no ungated net nearer the target.
