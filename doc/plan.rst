@@ -158,7 +158,7 @@ The master is drawn with its outer edge west and its inner edge east. Its four S
      - M5
      - ``scan_en``, ``scan_in``, ``scan_out``
 
-The partition is sized for 54% utilization, counted as standard cells, taps and macros over the core. The first synthesis gave 4,679 um2 of standard cells, 70 um2 of taps and 6,224 um2 of SRAMs, so a core 129.87 um high had to be 156.5 um wide, and the first outline was 158.652 x 132 um. Scan flops (0.07 um2 more each), the clock tree and about 6,500 hold buffers then took the cells to about 5,500 um2, so the outline grew to 158.652 x 140.64 um (core 156.49 x 138.51 um). With the clock tree's sinks clustered by clock gate the hold buffers fell to about 2,100, and the routed partition holds 54.05% (run r08). The planned 142 um width would have given 61% before scan.
+The partition is sized for 54% utilization, counted as standard cells, taps and macros over the core. The first synthesis gave 4,679 um2 of standard cells, 70 um2 of taps and 6,224 um2 of SRAMs, so a core 129.87 um high had to be 156.5 um wide, and the first outline was 158.652 x 132 um. Scan flops (0.07 um2 more each), the clock tree and about 6,500 hold buffers then took the cells to about 5,500 um2, so the outline grew to 158.652 x 140.64 um (core 156.49 x 138.51 um). With the clock tree's sinks clustered by clock gate the hold buffers fell to about 2,100, and the routed partition holds 54.05% (run r08). Later layouts needed fewer hold buffers (52.93% routed in r10, 5,173 um2 of cells), so the width was cut to 155.52 um (core 153.36 x 138.51 um, 21,242 um2), which takes 3.132 um from each partition and 18.79 um from the die (1,107.344 x 176.04 um). The planned 142 um width would have given 61% before scan.
 
 Layers
 ~~~~~~

@@ -66,5 +66,5 @@ sdc = ["constraints/nancy_cmu.shift.sdc"]
 # its 16 um pad. The points were written by scripts/bump_sources.tcl with
 # BUMP_PITCH_X=50 from the floorplan of the top.
 [power]
-sources.VDD = [["M9", 26.280, 36.010], ["M9", 26.280, 40.010], ["M9", 26.280, 44.010], ["M9", 26.280, 48.010], ["M9", 26.280, 52.010], ["M9", 76.280, 124.030], ["M9", 76.280, 128.030], ["M9", 76.280, 132.030], ["M9", 76.280, 136.030], ["M9", 76.280, 140.030], ["M9", 126.280, 36.010], ["M9", 126.280, 40.010], ["M9", 126.280, 44.010], ["M9", 126.280, 48.010], ["M9", 126.280, 52.010], ["M9", 176.280, 124.030], ["M9", 176.280, 128.030], ["M9", 176.280, 132.030], ["M9", 176.280, 136.030], ["M9", 176.280, 140.030], ["M9", 226.280, 36.010], ["M9", 226.280, 40.010], ["M9", 226.280, 44.010], ["M9", 226.280, 48.010], ["M9", 226.280, 52.010], ["M9", 286.280, 124.030], ["M9", 286.280, 128.030], ["M9", 286.280, 132.030], ["M9", 286.280, 136.030], ["M9", 286.280, 140.030], ["M9", 336.280, 36.010], ["M9", 336.280, 40.010], ["M9", 336.280, 44.010], ["M9", 336.280, 48.010], ["M9", 336.280, 52.010], ["M9", 386.280, 124.030], ["M9", 386.280, 128.030], ["M9", 386.280, 132.030], ["M9", 386.280, 136.030], ["M9", 386.280, 140.030], ["M9", 436.280, 36.010], ["M9", 436.280, 40.010], ["M9", 436.280, 44.010], ["M9", 436.280, 48.010], ["M9", 436.280, 52.010], ["M9", 486.280, 124.030], ["M9", 486.280, 128.030], ["M9", 486.280, 132.030], ["M9", 486.280, 136.030], ["M9", 486.280, 140.030], ["M9", 536.280, 36.010], ["M9", 536.280, 40.010], ["M9", 536.280, 44.010], ["M9", 536.280, 48.010], ["M9", 536.280, 52.010], ["M9", 586.280, 124.030], ["M9", 586.280, 128.030], ["M9", 586.280, 132.030], ["M9", 586.280, 136.030], ["M9", 586.280, 140.030], ["M9", 636.280, 36.010], ["M9", 636.280, 40.010], ["M9", 636.280, 44.010], ["M9", 636.280, 48.010], ["M9", 636.280, 52.010], ["M9", 686.280, 124.030], ["M9", 686.280, 128.030], ["M9", 686.280, 132.030], ["M9", 686.280, 136.030], ["M9", 686.280, 140.030], ["M9", 746.280, 36.010], ["M9", 746.280, 40.010], ["M9", 746.280, 44.010], ["M9", 746.280, 48.010], ["M9", 746.280, 52.010], ["M9", 796.280, 124.030], ["M9", 796.280, 128.030], ["M9", 796.280, 132.030], ["M9", 796.280, 136.030], ["M9", 796.280, 140.030], ["M9", 846.280, 36.010], ["M9", 846.280, 40.010], ["M9", 846.280, 44.010], ["M9", 846.280, 48.010], ["M9", 846.280, 52.010], ["M9", 896.280, 124.030], ["M9", 896.280, 128.030], ["M9", 896.280, 132.030], ["M9", 896.280, 136.030], ["M9", 896.280, 140.030], ["M9", 946.280, 36.010], ["M9", 946.280, 40.010], ["M9", 946.280, 44.010], ["M9", 946.280, 48.010], ["M9", 946.280, 52.010], ["M9", 996.280, 124.030], ["M9", 996.280, 128.030], ["M9", 996.280, 132.030], ["M9", 996.280, 136.030], ["M9", 996.280, 140.030], ["M9", 1046.280, 36.010], ["M9", 1046.280, 40.010], ["M9", 1046.280, 44.010], ["M9", 1046.280, 48.010], ["M9", 1046.280, 52.010], ["M9", 1096.280, 124.030], ["M9", 1096.280, 128.030], ["M9", 1096.280, 132.030], ["M9", 1096.280, 136.030], ["M9", 1096.280, 140.030]]
-sources.VSS = [["M9", 23.080, 124.030], ["M9", 23.080, 128.030], ["M9", 23.080, 132.030], ["M9", 23.080, 136.030], ["M9", 23.080, 140.030], ["M9", 73.080, 36.010], ["M9", 73.080, 40.010], ["M9", 73.080, 44.010], ["M9", 73.080, 48.010], ["M9", 73.080, 52.010], ["M9", 123.080, 124.030], ["M9", 123.080, 128.030], ["M9", 123.080, 132.030], ["M9", 123.080, 136.030], ["M9", 123.080, 140.030], ["M9", 183.080, 36.010], ["M9", 183.080, 40.010], ["M9", 183.080, 44.010], ["M9", 183.080, 48.010], ["M9", 183.080, 52.010], ["M9", 233.080, 124.030], ["M9", 233.080, 128.030], ["M9", 233.080, 132.030], ["M9", 233.080, 136.030], ["M9", 233.080, 140.030], ["M9", 283.080, 36.010], ["M9", 283.080, 40.010], ["M9", 283.080, 44.010], ["M9", 283.080, 48.010], ["M9", 283.080, 52.010], ["M9", 333.080, 124.030], ["M9", 333.080, 128.030], ["M9", 333.080, 132.030], ["M9", 333.080, 136.030], ["M9", 333.080, 140.030], ["M9", 383.080, 36.010], ["M9", 383.080, 40.010], ["M9", 383.080, 44.010], ["M9", 383.080, 48.010], ["M9", 383.080, 52.010], ["M9", 433.080, 124.030], ["M9", 433.080, 128.030], ["M9", 433.080, 132.030], ["M9", 433.080, 136.030], ["M9", 433.080, 140.030], ["M9", 483.080, 36.010], ["M9", 483.080, 40.010], ["M9", 483.080, 44.010], ["M9", 483.080, 48.010], ["M9", 483.080, 52.010], ["M9", 533.080, 124.030], ["M9", 533.080, 128.030], ["M9", 533.080, 132.030], ["M9", 533.080, 136.030], ["M9", 533.080, 140.030], ["M9", 593.080, 36.010], ["M9", 593.080, 40.010], ["M9", 593.080, 44.010], ["M9", 593.080, 48.010], ["M9", 593.080, 52.010], ["M9", 643.080, 124.030], ["M9", 643.080, 128.030], ["M9", 643.080, 132.030], ["M9", 643.080, 136.030], ["M9", 643.080, 140.030], ["M9", 693.080, 36.010], ["M9", 693.080, 40.010], ["M9", 693.080, 44.010], ["M9", 693.080, 48.010], ["M9", 693.080, 52.010], ["M9", 743.080, 124.030], ["M9", 743.080, 128.030], ["M9", 743.080, 132.030], ["M9", 743.080, 136.030], ["M9", 743.080, 140.030], ["M9", 793.080, 36.010], ["M9", 793.080, 40.010], ["M9", 793.080, 44.010], ["M9", 793.080, 48.010], ["M9", 793.080, 52.010], ["M9", 843.080, 124.030], ["M9", 843.080, 128.030], ["M9", 843.080, 132.030], ["M9", 843.080, 136.030], ["M9", 843.080, 140.030], ["M9", 893.080, 36.010], ["M9", 893.080, 40.010], ["M9", 893.080, 44.010], ["M9", 893.080, 48.010], ["M9", 893.080, 52.010], ["M9", 943.080, 124.030], ["M9", 943.080, 128.030], ["M9", 943.080, 132.030], ["M9", 943.080, 136.030], ["M9", 943.080, 140.030], ["M9", 1003.080, 36.010], ["M9", 1003.080, 40.010], ["M9", 1003.080, 44.010], ["M9", 1003.080, 48.010], ["M9", 1003.080, 52.010], ["M9", 1053.080, 124.030], ["M9", 1053.080, 128.030], ["M9", 1053.080, 132.030], ["M9", 1053.080, 136.030], ["M9", 1053.080, 140.030], ["M9", 1103.080, 36.010], ["M9", 1103.080, 40.010], ["M9", 1103.080, 44.010], ["M9", 1103.080, 48.010], ["M9", 1103.080, 52.010]]
+sources.VDD = [["M9", 26.280, 36.010], ["M9", 26.280, 40.010], ["M9", 26.280, 44.010], ["M9", 26.280, 48.010], ["M9", 26.280, 52.010], ["M9", 76.280, 124.030], ["M9", 76.280, 128.030], ["M9", 76.280, 132.030], ["M9", 76.280, 136.030], ["M9", 76.280, 140.030], ["M9", 126.280, 36.010], ["M9", 126.280, 40.010], ["M9", 126.280, 44.010], ["M9", 126.280, 48.010], ["M9", 126.280, 52.010], ["M9", 176.280, 124.030], ["M9", 176.280, 128.030], ["M9", 176.280, 132.030], ["M9", 176.280, 136.030], ["M9", 176.280, 140.030], ["M9", 226.280, 36.010], ["M9", 226.280, 40.010], ["M9", 226.280, 44.010], ["M9", 226.280, 48.010], ["M9", 226.280, 52.010], ["M9", 276.280, 124.030], ["M9", 276.280, 128.030], ["M9", 276.280, 132.030], ["M9", 276.280, 136.030], ["M9", 276.280, 140.030], ["M9", 326.280, 36.010], ["M9", 326.280, 40.010], ["M9", 326.280, 44.010], ["M9", 326.280, 48.010], ["M9", 326.280, 52.010], ["M9", 376.280, 124.030], ["M9", 376.280, 128.030], ["M9", 376.280, 132.030], ["M9", 376.280, 136.030], ["M9", 376.280, 140.030], ["M9", 426.280, 36.010], ["M9", 426.280, 40.010], ["M9", 426.280, 44.010], ["M9", 426.280, 48.010], ["M9", 426.280, 52.010], ["M9", 476.280, 124.030], ["M9", 476.280, 128.030], ["M9", 476.280, 132.030], ["M9", 476.280, 136.030], ["M9", 476.280, 140.030], ["M9", 526.280, 36.010], ["M9", 526.280, 40.010], ["M9", 526.280, 44.010], ["M9", 526.280, 48.010], ["M9", 526.280, 52.010], ["M9", 576.280, 124.030], ["M9", 576.280, 128.030], ["M9", 576.280, 132.030], ["M9", 576.280, 136.030], ["M9", 576.280, 140.030], ["M9", 626.280, 36.010], ["M9", 626.280, 40.010], ["M9", 626.280, 44.010], ["M9", 626.280, 48.010], ["M9", 626.280, 52.010], ["M9", 676.280, 124.030], ["M9", 676.280, 128.030], ["M9", 676.280, 132.030], ["M9", 676.280, 136.030], ["M9", 676.280, 140.030], ["M9", 726.280, 36.010], ["M9", 726.280, 40.010], ["M9", 726.280, 44.010], ["M9", 726.280, 48.010], ["M9", 726.280, 52.010], ["M9", 776.280, 124.030], ["M9", 776.280, 128.030], ["M9", 776.280, 132.030], ["M9", 776.280, 136.030], ["M9", 776.280, 140.030], ["M9", 826.280, 36.010], ["M9", 826.280, 40.010], ["M9", 826.280, 44.010], ["M9", 826.280, 48.010], ["M9", 826.280, 52.010], ["M9", 876.280, 124.030], ["M9", 876.280, 128.030], ["M9", 876.280, 132.030], ["M9", 876.280, 136.030], ["M9", 876.280, 140.030], ["M9", 926.280, 36.010], ["M9", 926.280, 40.010], ["M9", 926.280, 44.010], ["M9", 926.280, 48.010], ["M9", 926.280, 52.010], ["M9", 986.280, 124.030], ["M9", 986.280, 128.030], ["M9", 986.280, 132.030], ["M9", 986.280, 136.030], ["M9", 986.280, 140.030], ["M9", 1036.280, 36.010], ["M9", 1036.280, 40.010], ["M9", 1036.280, 44.010], ["M9", 1036.280, 48.010], ["M9", 1036.280, 52.010], ["M9", 1086.280, 124.030], ["M9", 1086.280, 128.030], ["M9", 1086.280, 132.030], ["M9", 1086.280, 136.030], ["M9", 1086.280, 140.030]]
+sources.VSS = [["M9", 23.080, 124.030], ["M9", 23.080, 128.030], ["M9", 23.080, 132.030], ["M9", 23.080, 136.030], ["M9", 23.080, 140.030], ["M9", 73.080, 36.010], ["M9", 73.080, 40.010], ["M9", 73.080, 44.010], ["M9", 73.080, 48.010], ["M9", 73.080, 52.010], ["M9", 123.080, 124.030], ["M9", 123.080, 128.030], ["M9", 123.080, 132.030], ["M9", 123.080, 136.030], ["M9", 123.080, 140.030], ["M9", 173.080, 36.010], ["M9", 173.080, 40.010], ["M9", 173.080, 44.010], ["M9", 173.080, 48.010], ["M9", 173.080, 52.010], ["M9", 223.080, 124.030], ["M9", 223.080, 128.030], ["M9", 223.080, 132.030], ["M9", 223.080, 136.030], ["M9", 223.080, 140.030], ["M9", 273.080, 36.010], ["M9", 273.080, 40.010], ["M9", 273.080, 44.010], ["M9", 273.080, 48.010], ["M9", 273.080, 52.010], ["M9", 323.080, 124.030], ["M9", 323.080, 128.030], ["M9", 323.080, 132.030], ["M9", 323.080, 136.030], ["M9", 323.080, 140.030], ["M9", 373.080, 36.010], ["M9", 373.080, 40.010], ["M9", 373.080, 44.010], ["M9", 373.080, 48.010], ["M9", 373.080, 52.010], ["M9", 423.080, 124.030], ["M9", 423.080, 128.030], ["M9", 423.080, 132.030], ["M9", 423.080, 136.030], ["M9", 423.080, 140.030], ["M9", 483.080, 36.010], ["M9", 483.080, 40.010], ["M9", 483.080, 44.010], ["M9", 483.080, 48.010], ["M9", 483.080, 52.010], ["M9", 533.080, 124.030], ["M9", 533.080, 128.030], ["M9", 533.080, 132.030], ["M9", 533.080, 136.030], ["M9", 533.080, 140.030], ["M9", 583.080, 36.010], ["M9", 583.080, 40.010], ["M9", 583.080, 44.010], ["M9", 583.080, 48.010], ["M9", 583.080, 52.010], ["M9", 633.080, 124.030], ["M9", 633.080, 128.030], ["M9", 633.080, 132.030], ["M9", 633.080, 136.030], ["M9", 633.080, 140.030], ["M9", 683.080, 36.010], ["M9", 683.080, 40.010], ["M9", 683.080, 44.010], ["M9", 683.080, 48.010], ["M9", 683.080, 52.010], ["M9", 733.080, 124.030], ["M9", 733.080, 128.030], ["M9", 733.080, 132.030], ["M9", 733.080, 136.030], ["M9", 733.080, 140.030], ["M9", 783.080, 36.010], ["M9", 783.080, 40.010], ["M9", 783.080, 44.010], ["M9", 783.080, 48.010], ["M9", 783.080, 52.010], ["M9", 833.080, 124.030], ["M9", 833.080, 128.030], ["M9", 833.080, 132.030], ["M9", 833.080, 136.030], ["M9", 833.080, 140.030], ["M9", 883.080, 36.010], ["M9", 883.080, 40.010], ["M9", 883.080, 44.010], ["M9", 883.080, 48.010], ["M9", 883.080, 52.010], ["M9", 933.080, 124.030], ["M9", 933.080, 128.030], ["M9", 933.080, 132.030], ["M9", 933.080, 136.030], ["M9", 933.080, 140.030], ["M9", 983.080, 36.010], ["M9", 983.080, 40.010], ["M9", 983.080, 44.010], ["M9", 983.080, 48.010], ["M9", 983.080, 52.010], ["M9", 1033.080, 124.030], ["M9", 1033.080, 128.030], ["M9", 1033.080, 132.030], ["M9", 1033.080, 136.030], ["M9", 1033.080, 140.030], ["M9", 1083.080, 36.010], ["M9", 1083.080, 40.010], ["M9", 1083.080, 44.010], ["M9", 1083.080, 48.010], ["M9", 1083.080, 52.010]]

@@ -65,3 +65,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_input_entries_per_cycle"
 min = 0.85
+
+# die at RTL freeze: six partitions at 54%, 12 um channels, top strip and corridors
+[[goal]]
+figure = "die_area_um2"
+max = 198245

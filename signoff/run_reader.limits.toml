@@ -24,3 +24,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# partition outline at RTL freeze, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22313

@@ -292,3 +292,103 @@ proc buffer_scan_inputs {} {
         puts "scan: [$port getName] buffered at its pin"
     }
 }
+
+# Split located items ({object x y}) in halves across their longer side until
+# each group holds at most limit items
+proc split_by_location {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat \
+        [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+# Centre of an instance terminal in DBU
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Distribute scan_en through a buffer tree placed by region
+# The route stage's repair buffers this net on global-route parasitics and
+# left 161 enable pins on one buffer at the top in r10, which missed the slew
+# limit once extracted. Here every group of at most fanout nearby loads gets a
+# buffer at its centre, and the buffers are grouped the same way level by
+# level until the port drives at most fanout of them.
+proc distribute_scan_enable {fanout} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set core [$block getCoreArea]
+    set root [[$block findBTerm scan_en] getNet]
+
+    # Start below the port buffer, if the flow placed one
+    set loads [$root getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set root [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    }
+
+    # Take the loads from behind the buffers that earlier repair put in
+    set sinks {}
+    set removed 0
+    while {[llength $loads] > 0} {
+        set iterm [lindex $loads 0]
+        set loads [lrange $loads 1 end]
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            lappend sinks $iterm
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        lappend loads {*}[lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        foreach load [$net getITerms] {
+            $load disconnect
+        }
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    set items [lmap iterm $sinks {list $iterm {*}[iterm_centre $iterm]}]
+    puts "scan: scan_en drives [llength $items] loads, $removed earlier buffers removed"
+
+    # Build the levels from the loads upward
+    set level 0
+    while {[llength $items] > $fanout} {
+        set next {}
+        set index 0
+        foreach group [split_by_location $items $fanout] {
+            set xs [lmap item $group {lindex $item 1}]
+            set ys [lmap item $group {lindex $item 2}]
+            set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+            set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+            set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+
+            set name "scan_enable_${level}_$index"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $name]
+            [$buffer findITerm Y] connect $output
+            foreach item $group {
+                reconnect [lindex $item 0] $output
+            }
+            lappend next [list [$buffer findITerm A] {*}[iterm_centre [$buffer findITerm A]]]
+            incr index
+        }
+        puts "scan: scan_en level $level, [llength $next] buffers"
+        set items $next
+        incr level
+    }
+    foreach item $items {
+        reconnect [lindex $item 0] $root
+    }
+}

@@ -35,8 +35,8 @@ export ADDITIONAL_GDS = $(partition_dir)/6_final.gds
 export PARTITION_VIEWS = $(partition_dir)
 
 # Floorplan
-export DIE_AREA = 0 0 1126.136 176.04
-export CORE_AREA = 1.08 1.08 1125.056 174.96
+export DIE_AREA = 0 0 1107.344 176.04
+export CORE_AREA = 1.08 1.08 1106.264 174.96
 export FOOTPRINT_TCL = $(level_dir)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -344,3 +344,83 @@ puts "place: [dict size $buffers] placer buffers removed from the nets of moved 
 
 # Stitch the scan chains
 source [file join [file dirname [info script]] scan.tcl]
+
+# Tie the chain ends' constant inputs beside their pins
+# The constant outer inputs of u_run5 ran as long tie nets along its east
+# edge in r10, where they shorted to the supply straps and held the router's
+# last markers. Each group of at most eight constant partition pins gets a
+# tie cell of its own, which detailed placement moves just outside the edge.
+proc constant_source {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match TIE* [$master getName]]} {
+            return [$master getName]
+        }
+        if {![string match BUF* [$master getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Remove buffers left driving nothing, and then any buffer that fed them
+proc remove_idle_buffers {} {
+    set removed 1
+    while {$removed > 0} {
+        set removed 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+
+set block [ord::get_db_block]
+set tied 0
+foreach inst [block_instances] {
+    set groups [dict create]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set master [constant_source [$iterm getNet]]
+        if {$master eq ""} continue
+        dict lappend groups $master [list $iterm {*}[iterm_centre $iterm]]
+    }
+    dict for {master_name items} $groups {
+        set master [[ord::get_db] findMaster $master_name]
+        set output [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
+        set index 0
+        foreach group [split_by_location $items 8] {
+            set xs [lmap item $group {lindex $item 1}]
+            set ys [lmap item $group {lindex $item 2}]
+            set name "[$inst getName]_tie_${master_name}_$index"
+            set tie [odb::dbInst_create $block $master $name]
+            $tie setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+                [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+            $tie setPlacementStatus PLACED
+            set net [odb::dbNet_create $block $name]
+            [$tie findITerm $output] connect $net
+            foreach item $group {
+                reconnect [lindex $item 0] $net
+            }
+            incr index
+            incr tied [llength $group]
+        }
+    }
+}
+remove_idle_buffers
+remove_idle_ties
+puts "place: $tied constant partition pins tied in groups of up to 8"

@@ -68,3 +68,6 @@ check_all_stitched
 if {[dict size $::second_stages] > 0} {
     error "scan: synchronizer stages left out of the chains: [dict keys $::second_stages]"
 }
+
+# Buffer scan_en by region
+distribute_scan_enable 24

@@ -30,8 +30,8 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 5
 
 # Floorplan
-export DIE_AREA = 0 0 158.652 140.64
-export CORE_AREA = 1.08 1.08 157.572 139.59
+export DIE_AREA = 0 0 155.52 140.64
+export CORE_AREA = 1.08 1.08 154.44 139.59
 export FOOTPRINT_TCL = $(level_dir)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -49,7 +49,7 @@ export M5_STRAP_OFFSET = 0.3
 export M6_STRAP_OFFSET = 0.513
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 # Chains are stitched by location once the cells have their places
 export POST_GLOBAL_PLACE_TCL = $(level_dir)/scan.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl

@@ -57,3 +57,6 @@ foreach strip $strips {
 buffer_scan_inputs
 remove_idle_ties
 check_all_stitched
+
+# Buffer scan_en by region
+distribute_scan_enable 24

@@ -38,10 +38,10 @@ The RTL is frozen at commit `9fe8f57`, from which every database from r04 to r06
 
 | outline | width | height | area |
 |---|---|---|---|
-| die of `nancy_cmu` | 1,126.136 um | 176.04 um | 198,245 um2 (6.4:1) |
-| die of `run_reader` | 158.652 um | 140.64 um | 22,313 um2 |
+| die of `nancy_cmu` | 1,107.344 um | 176.04 um | 194,937 um2 (6.3:1) |
+| die of `run_reader` | 155.52 um | 140.64 um | 21,872 um2 |
 
-The partition outline holds 54.05% routed (r08), against the specification's 54%. The top's outline follows from six partitions, four 12 um channels, a 100 um top-logic strip, 12 um station strips, a 17 um south corridor and a 16 um north corridor.
+The outline at RTL freeze was 158.652 x 140.64 um for the partition and 1,126.136 x 176.04 um for the die, and the specification's area limits are those figures. The r10 partition held 52.93% routed in it, so the partition is now 3.132 um narrower: its placed cells hold 52.11% of the new core in run s12, and r10 added about 400 um2 of clock and hold buffers after placement, which gives about 54% routed. The routed figure of the new outline has not been measured yet. The top's outline follows from six partitions, four 12 um channels, a 100 um top-logic strip, 12 um station strips, a 17 um south corridor and a 16 um north corridor.
 
 ## Layout of the repository
 
