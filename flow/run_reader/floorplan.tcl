@@ -23,17 +23,23 @@ set sram_width [microns [$master getWidth]]
 set sram_height [microns [$master getHeight]]
 set channel 24.0
 
+# Stack the two SRAMs of a column 0.48 um apart
+# Abutted, the lowest M4 pin of the upper SRAM stood 48 nm above the lower
+# SRAM's M4 obstruction, which counts as wide metal and needs 72 nm, so the
+# router left a spacing marker at that pin in every run.
+set stack_gap 0.48
+
 set columns [list \
     [list $core_x0 MY] \
     [list [expr {$core_x0 + $sram_width + $channel}] R0]]
 foreach inst $srams index {0 1 2 3} {
     lassign [lindex $columns [expr {$index / 2}]] x orientation
-    set y [expr {$core_y0 + ($index % 2) * $sram_height}]
+    set y [expr {$core_y0 + ($index % 2) * ($sram_height + $stack_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
 set group_x1 [expr {$core_x0 + 2 * $sram_width + $channel}]
-set group_y1 [expr {$core_y0 + 2 * $sram_height}]
+set group_y1 [expr {$core_y0 + 2 * $sram_height + $stack_gap}]
 puts [format "SRAM group: %.2f x %.2f um" [expr {$group_x1 - $core_x0}] [expr {$group_y1 - $core_y0}]]
 
 # Keep cells out of the halo around each SRAM
