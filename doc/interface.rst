@@ -143,6 +143,8 @@ Credits
 
 Each run has a double buffer of two 4 KiB halves. The sender keeps a credit count for each run, which a core reset sets to 2. It sends a block to run ``r`` only when it holds a credit for ``r``, and spends the credit on the block's first beat. Each pulse of ``fill_credit[r]`` returns one credit. A half is freed, and its credit returned, when the partition has decoded the block or discarded it. The design never pulses ``fill_credit`` for the halves that are empty after reset.
 
+The partition frees a half before the pulse that returns its credit reaches the west port, so a first beat offered in the cycle of the pulse, or later, always finds its half free. A first beat that meets the freeing of its half inside the partition, which only a sender without a credit can cause, is dropped as under `Block checks`_ (see `Partition cases`_).
+
 Block checks
 ~~~~~~~~~~~~
 
@@ -157,6 +159,8 @@ CRC check fails                        CRC error, below
 =====================================  ==================================================================
 
 A CRC error ends the run's stream for the job at that block. Nothing is decoded from the block. The run's end-of-stream marker carries an error bit, the merge carries the error to the root, and the job's last output block has ``out_tuser[1]`` set. The run then discards its blocks, freeing each half and returning its credit, up to and including the next block with flag bit 0 set, whatever that block's CRC. When the failing block's own flag byte has bit 0 set, that block ends the run and nothing more is discarded. ``CRC_ERRORS`` counts the error and ``STATUS.LAST_JOB_ERROR`` is set when the job ends. The output run of such a job is incomplete and must not be used. Firmware should apply a core reset before the next job, because a corrupted flag byte can move the end of the discard into the next job.
+
+When the failing block is the last block of its run (flag bit 0 set in the block as received), the run's stream ends with the error marker, the block is freed and its credit returned once the marker has left the decoder, and nothing more is discarded. The run's next block belongs to the next job in which the run is enabled. ``BLOCKS_IN`` and ``BLOCKS_DROPPED`` count a block at its first beat, and ``CRC_ERRORS`` counts it as soon as its last beat has been checked, whatever job it belongs to and whether its run is enabled. A bad block that waits for a later job is therefore counted before that job starts.
 
 Output stream (east)
 --------------------
@@ -198,7 +202,7 @@ byte   content
 2-5    data, little-endian: for a write the value, for a read replaced by the target with the register value
 =====  ============================================================================
 
-A read of an undefined address returns 0 and a write to one is ignored. A read returns the register as it stood when byte 1 entered the node.
+A read of an undefined address returns 0. A write to an undefined address, to ``ID`` or to a counter is ignored, and so is a write to ``STATUS.BUSY``. A read returns the register as it stood in the ring cycle after byte 1 entered the node, so an update made at the end of that cycle is not seen. A write takes effect at the end of the ring cycle after byte 5 entered the node.
 
 Registers
 ~~~~~~~~~
@@ -282,9 +286,11 @@ Registers
      - 0
      - jobs ended
 
-``BLOCK_SIZE`` accepts 16 to 128 (512 to 4,096 bytes). A write with another value leaves the field unchanged, writes the other fields, and sets ``STATUS.CONFIG_ERROR``. Bits not named read as 0. ``STATUS.LAST_JOB_ERROR`` is written by the core at the end of each job and can be cleared by firmware. ``STATUS.CONFIG_ERROR`` is cleared by writing 1.
+``BLOCK_SIZE`` accepts 16 to 128 (512 to 4,096 bytes). A write with another value leaves the field unchanged, writes the other fields, and sets ``STATUS.CONFIG_ERROR``. Bits not named read as 0. ``STATUS.LAST_JOB_ERROR`` is written by the core at the end of each job and can be cleared by firmware. The clear acts on the ring node's copy only, and the core keeps the flag of its last job until the next job ends or a core reset. ``STATUS.CONFIG_ERROR`` is cleared by writing 1.
 
-``STATUS.BUSY`` reads 1 from the moment the core takes a start until the job has ended. The counters at ``0x08`` to ``0x0F`` and ``STATUS.BUSY`` and ``LAST_JOB_ERROR`` live in the core. The ring node copies them continuously by a handshake, so a read shows values at most about 20 ``ring_clk`` cycles old. Counters are 32 bits and wrap. A core reset clears them.
+``STATUS.BUSY`` reads 1 from the moment the core takes a start until the job has ended. The counters at ``0x08`` to ``0x0F`` and ``STATUS.BUSY`` and ``LAST_JOB_ERROR`` live in the core. The ring node copies them continuously by a handshake, so a read shows values at most about 20 ``ring_clk`` cycles old. The ring node takes ``LAST_JOB_ERROR`` from a copy only when ``JOBS_DONE`` in that copy differs from the one before. Counters are 32 bits and wrap. A core reset clears them.
+
+A start is taken in the ring cycle in which ``CONTROL.START`` returns to 0, and ``STATUS.BUSY`` reads 1 from that cycle, so the two never read 0 together while a start is being taken.
 
 Clock domains and resets
 ------------------------
@@ -301,32 +307,88 @@ The two clocks are asynchronous. Both resets are active low, asserted asynchrono
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset ends the job in progress and any start that the core had already taken, drops every block and entry in flight, empties the buffers, and clears the counters and ``STATUS.BUSY`` and ``LAST_JOB_ERROR``. ``fill_tready``, ``fill_credit`` and ``out_tvalid`` fall as soon as ``core_rst_n`` is low, without a clock, and stay low until all the core logic has left reset, at most 12 cycles after ``core_rst_n`` rises. The sender and the output sink belong to the core reset domain: the sender's credit counts return to two a run and its position in a block to the first beat, and the sink drops the packet that was cut short. The ring configuration, the registers and a pending start keep their values, so a pending start is taken once the core is out of reset.
+A core reset ends the job in progress and any start that the core had already taken, drops every block and entry in flight, empties the buffers, and clears the counters and the core's busy and last-job error flags. A start counts as taken once ``CONTROL.START`` has returned to 0, so a start that the ring node had handed over before the reset does not run. ``fill_tready``, ``fill_credit`` and ``out_tvalid`` fall as soon as ``core_rst_n`` is low, without a clock, and stay low until all the core logic has left reset (see `Leaving reset`_). A beat offered while ``fill_tready`` is low is not transferred, and a packet on the east port is cut without ``out_tready``. The sender and the output sink belong to the core reset domain: the sender's credit counts return to two a run and its position in a block to the first beat, and the sink drops the packet that was cut short.
+
+The ring node keeps running and forwarding packets. The ring configuration, the registers and a pending start keep their values, so a pending start is taken once the core is out of reset. The status copy stops while the core is in reset, so reads of the counters, ``STATUS.BUSY`` and ``LAST_JOB_ERROR`` return the values copied before the reset until the first copy after it, which reads 0.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A ring reset returns the ring node and its registers to their reset values and clears a pending start. ``ring_out_frame`` falls as soon as ``ring_rst_n`` is low and stays low until the ring node has left reset, at most 6 ring cycles after ``ring_rst_n`` rises. A job in progress keeps the configuration that it took at its start. A start that the core was taking when the ring reset came is cancelled: the core waits, and the job starts when firmware writes ``START`` again, with the configuration then in the registers.
+A ring reset returns the ring node and its registers to their reset values and clears a pending start. ``ring_out_frame`` falls as soon as ``ring_rst_n`` is low and stays low until the ring node has left reset. ``ring_out_data`` forwards one more byte and is then 0 until the node has left reset, and bytes that enter while the node is in reset are not forwarded. A packet that passes through the node during its reset is therefore cut, and the nodes after it see the rest of that packet as zero bytes without a frame.
+
+The core keeps running, and a job in progress keeps the configuration that it took at its start. A start that was still pending is cancelled: the core waits, and the job starts when firmware writes ``START`` again, with the configuration then in the registers. A start that the ring node had already handed to the core (``CONTROL.START`` back at 0) runs, with the configuration that was handed over.
+
+The ring reset clears only the ring node's copies of the counters, ``STATUS.BUSY`` and ``LAST_JOB_ERROR``. They read 0 until the first status copy after the reset and then show the core's values again. ``LAST_JOB_ERROR`` then reads 1 again if the last job to end had an input error, even when firmware had cleared it before the reset.
+
+Leaving reset
+~~~~~~~~~~~~~
+
+All the core logic, in the top and in the partitions, leaves reset at the same rising edge of ``core_clk``, and ``fill_tready`` rises with that edge. It is the 7th rising edge after ``core_rst_n`` rises, or the 8th when ``core_rst_n`` rises within the synchronizer's recovery window, and never later than the 12th. The first fill beat can be transferred at the next edge. A start that is pending in the ring node is taken after the core has left reset, and the first status copy after a core reset arrives within about 20 ring cycles.
+
+The ring node takes its first byte at the 4th rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the 5th within the recovery window) and forwards it two ring cycles later, and ``ring_out_frame`` can rise from then on. A packet that enters within 6 ring cycles of the release may be lost, and one that enters later is handled in full. The registers hold their reset values, and the counters and ``STATUS`` read as given under `Ring reset alone`_ until the first status copy.
 
 Where requests meet
 -------------------
 
-==============================================  ==================================================================
-case                                            outcome
-==============================================  ==================================================================
-equal keys in several runs                      merged by sequence, newest first, then filtered as one key
-full tie (key, sequence and type equal)         both kept or dropped by the filter rules, in the order of `Merge order`_
-block without a credit                          dropped whole and counted, see `Block checks`_
-CRC or framing error                            the run ends, the job's output is marked, see `Block checks`_
-ring write during a job                         takes effect at the next start
-``START`` during a job                          pending until the job ends
-``START`` while ``START`` is pending            no effect
-illegal ``BLOCK_SIZE``                          ignored, ``CONFIG_ERROR`` set
-beats of several runs interleaved               accepted in any order
-disabled run with blocks buffered               the blocks wait for a job in which the run is enabled
-all runs disabled or every entry dropped        one empty block with the last-block flag
-entry of 33 to 40 bytes                         accepted; the partition decodes more slowly
-==============================================  ==================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - equal keys in several runs
+     - merged by sequence, newest first, then filtered as one key
+   * - full tie (key, sequence and type equal)
+     - both kept or dropped by the filter rules, in the order of `Merge order`_
+   * - beats of several runs interleaved
+     - accepted in any order
+   * - ``fill_tid`` of 6 or 7
+     - the beat is discarded
+   * - block without a credit
+     - dropped whole and counted, see `Block checks`_
+   * - ``fill_credit[r]`` pulse and a first beat for run ``r`` in one cycle
+     - the beat is accepted, and when it spends the credit just returned it finds its half free
+   * - credit return and a beat of a block being written, in one half
+     - cannot occur, because a half is freed only after its block is complete
+   * - CRC or framing error
+     - the run ends, the job's output is marked, see `Block checks`_
+   * - CRC error in the last block of a run
+     - the run ends with the error marker, the block is freed with its credit, nothing more is discarded, and the job's last output block has ``out_tuser[1]`` set. ``CRC_ERRORS`` counts the block on arrival and ``LAST_JOB_ERROR`` is set when the job ends
+   * - bad block for a later job, or for a disabled run
+     - counted in ``CRC_ERRORS`` on arrival, and ends the run's stream in the job that decodes it
+   * - job start at a partition that is still discarding after a CRC error
+     - held, and the partition begins the new job when the discard has ended
+   * - ring write during a job
+     - takes effect at the next start
+   * - ``START`` during a job
+     - pending until the job ends, so ``CONTROL.START`` and ``STATUS.BUSY`` both read 1. The job is not affected. After its last output beat the start is handed over, with the configuration then in the registers
+   * - ``START`` while ``START`` is pending
+     - no effect
+   * - ``START`` in the ring cycle in which the pending start is handed over
+     - no effect, as for a pending start
+   * - ``SNAPSHOT`` or ``JOB_CONFIG`` write in the ring cycle in which a start is handed over
+     - that job uses the value before the write, and the written value applies from the next start
+   * - illegal ``BLOCK_SIZE``
+     - ignored, ``CONFIG_ERROR`` set
+   * - write of 1 to ``STATUS.LAST_JOB_ERROR`` in the ring cycle in which a status copy brings a new job end
+     - ``LAST_JOB_ERROR`` takes the error of the job that ended, and the clear is lost. A clear of ``CONFIG_ERROR`` in the same write still acts
+   * - write to ``ID``, a counter or ``STATUS.BUSY``
+     - ignored, and the status copy goes on
+   * - read of a counter or ``STATUS`` in the ring cycle in which a status copy arrives
+     - returns the value before the copy
+   * - disabled run with blocks buffered
+     - the blocks wait for a job in which the run is enabled
+   * - all runs disabled or every entry dropped
+     - one empty block with the last-block flag
+   * - end-of-stream markers at both inputs of a merge node
+     - one marker leaves, with the error bit set when either input carries it
+   * - entry of 33 to 40 bytes
+     - accepted, and the partition decodes more slowly
+   * - core reset while the ring runs
+     - see `Core reset alone`_
+   * - ring reset while the core runs
+     - see `Ring reset alone`_
+
+No port takes a transfer while the logic behind it is in reset. ``fill_tready`` is low until the west station and every partition have left reset, ``out_tvalid`` is low until the east station sends, and the ring node forwards nothing until it has left reset.
 
 Latency and rate
 ----------------
@@ -395,3 +457,20 @@ A hop moves one entry, or an end-of-stream marker, in each cycle in which ``vali
 Because both ends register ``ready`` and the data, five registers stand in the loop from a pop at the receiver to the refilled head: the receiver's ready register, the sender's ready register, the sender's output register, the receiver's input register and the head register. The receiver's buffer holds five entries, so a hop carries one entry every cycle for as long as the receiver pops one every cycle.
 
 The outer inputs of ``u_run0`` and ``u_run5`` are driven by a small source in the top that sends one end-of-stream marker at each job start.
+
+Partition cases
+~~~~~~~~~~~~~~~
+
+Every register of the partition leaves reset at the third rising edge of ``core_clk`` after ``rst_n`` rises at its pin, and a transfer at ``fill_valid`` or ``outer_valid`` counts from that edge on. The top holds its own logic in reset for two more cycles, so both levels leave reset together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - first beat of a block at ``fill_valid`` two cycles before the ``fill_credit`` pulse of the half that the block would take
+     - the beat is checked in the cycle in which that half is freed and finds it still busy, so the block is dropped and ``stat_drop`` pulses. The half is free from the next cycle, and ``fill_credit`` still pulses
+   * - first beat one cycle before the pulse, or later
+     - written into the freed half, and ``stat_block`` pulses
+   * - ``job_start`` while the partition still discards after a CRC error
+     - held, together with ``run_enable`` as sampled with it, until the discard has ended
