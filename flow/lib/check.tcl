@@ -122,6 +122,18 @@ foreach net [$block getNets] {
     }
 }
 
+# Check that no net is named like an instance
+# Verilog has one name space for both, so the written netlist would not read.
+set clashes {}
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        lappend clashes [$net getName]
+    }
+}
+if {[llength $clashes]} {
+    fail "[llength $clashes] nets share the name of an instance, [lindex $clashes 0] first"
+}
+
 # Report the result
 if {$failures} {
     puts "Checks of [file tail $::env(CHECK_ODB)] with [file tail $::env(CHECK_SDC)]: $failures failed"

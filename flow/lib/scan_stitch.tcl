@@ -376,7 +376,7 @@ proc distribute_scan_enable {fanout} {
             set buffer [odb::dbInst_create $block $master $name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block ${name}_out]
             [$buffer findITerm Y] connect $output
             foreach item $group {
                 reconnect [lindex $item 0] $output

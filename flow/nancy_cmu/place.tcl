@@ -411,7 +411,7 @@ foreach inst [block_instances] {
             $tie setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
                 [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
             $tie setPlacementStatus PLACED
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_out]
             [$tie findITerm $output] connect $net
             foreach item $group {
                 reconnect [lindex $item 0] $net
