@@ -147,47 +147,94 @@ $(BUILD)/run_reader/results/run_reader.lef: $(BUILD)/run_reader/keys/abstract | 
 
 $(BUILD)/nancy_cmu/results/1_synth.odb: | $(BUILD)/run_reader/results/run_reader.lef
 
-# Write the top's views the same way, from its routed database
-.PHONY: nancy_cmu-abstract
-nancy_cmu-abstract: $(BUILD)/nancy_cmu/results/nancy_cmu.lef
+# Write the views of the partition's hand-off database, after its ECO
+# The top's ECO times and streams against these. The ECO adds and resizes
+# cells under the partition's obstructions only, so its abstract must match
+# the one that the top was placed and routed with, which the rule checks.
+.PHONY: run_reader-eco-abstract
+run_reader-eco-abstract: $(BUILD)/run_reader/eco/results/run_reader.lef
 
-$(BUILD)/nancy_cmu/keys/abstract: $(BUILD)/nancy_cmu/keys/final FORCE
-	$(call write_key,$(call abstract_inputs,nancy_cmu),$(BUILD)/nancy_cmu/keys/final)
+$(BUILD)/run_reader/keys/eco-abstract: $(BUILD)/run_reader/keys/eco FORCE
+	$(call write_key,$(call abstract_inputs,run_reader),$(BUILD)/run_reader/keys/eco)
 
-$(BUILD)/nancy_cmu/results/nancy_cmu.lef: $(BUILD)/nancy_cmu/keys/abstract | $(BUILD)/nancy_cmu/results/6_final.gds
+$(BUILD)/run_reader/eco/results/run_reader.lef: $(BUILD)/run_reader/keys/eco-abstract | $(BUILD)/run_reader/eco/results/6_final.gds
 	@for corner in $(ABSTRACT_CORNERS); do \
-		echo "nancy_cmu-abstract: corner $$corner"; \
-		$(call orfs,nancy_cmu) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
+		echo "run_reader-eco-abstract: corner $$corner"; \
+		$(call orfs,run_reader,/eco) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNER=$$corner CORNERS= \
-			ABSTRACT_ODB=$(BUILD)/nancy_cmu/results/6_final.odb || exit 1; \
+			ABSTRACT_ODB=$(BUILD)/run_reader/eco/results/6_final.odb || exit 1; \
+	done
+	@if cmp -s $(BUILD)/run_reader/results/run_reader.lef $@; then \
+		echo "run_reader-eco-abstract: the abstract equals the one that the top was built with"; \
+	else \
+		echo "run_reader-eco-abstract: the ECO changed the abstract, so the top must be built again"; \
+		rm -f $@; exit 1; \
+	fi
+
+# Write the top's views from its hand-off database, after its ECO
+.PHONY: nancy_cmu-eco-abstract
+nancy_cmu-eco-abstract: $(BUILD)/nancy_cmu/eco/results/nancy_cmu.lef
+
+$(BUILD)/nancy_cmu/keys/eco-abstract: $(BUILD)/nancy_cmu/keys/eco FORCE
+	$(call write_key,$(call abstract_inputs,nancy_cmu),$(BUILD)/nancy_cmu/keys/eco)
+
+$(BUILD)/nancy_cmu/eco/results/nancy_cmu.lef: $(BUILD)/nancy_cmu/keys/eco-abstract | $(BUILD)/nancy_cmu/eco/results/6_final.gds
+	@for corner in $(ABSTRACT_CORNERS); do \
+		echo "nancy_cmu-eco-abstract: corner $$corner"; \
+		$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner CORNER=$$corner CORNERS= \
+			ABSTRACT_ODB=$(BUILD)/nancy_cmu/eco/results/6_final.odb || exit 1; \
 	done
 
-# Collect the hand-off views of each level: GDS, LEF, Liberty for each
-# corner, netlist, SPEF and the SDC of each mode
+# Collect the hand-off views of each level from its ECO's database: GDS,
+# LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode
+# The SPEFs are sign-off's extraction of the same database. The checksums
+# show that the top's ECO read the partition views that are handed off.
 .PHONY: handoff
-handoff: run_reader-abstract nancy_cmu-abstract
+handoff: run_reader-eco-abstract nancy_cmu-eco-abstract
 	@for level in $(LEVELS); do \
-		mkdir -p $(BUILD)/handoff/$$level; \
-		cp $(BUILD)/$$level/results/6_final.gds $(BUILD)/handoff/$$level/$$level.gds; \
-		cp $(BUILD)/$$level/results/6_final.v $(BUILD)/handoff/$$level/$$level.v; \
-		cp $(BUILD)/$$level/results/6_final.spef $(BUILD)/handoff/$$level/$$level.spef; \
-		cp $(BUILD)/$$level/results/$$level.lef $(BUILD)/$$level/results/$${level}_*.lib $(BUILD)/$$level/results/$${level}_*.latency $(BUILD)/handoff/$$level/; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(BUILD)/handoff/$$level/; \
-		echo "handoff: $$level views in $(BUILD)/handoff/$$level"; \
+		views=$(BUILD)/$$level/eco/results; \
+		out=$(BUILD)/handoff/$$level; \
+		rm -rf $$out; mkdir -p $$out; \
+		cp $$views/6_final.gds $$out/$$level.gds || exit 1; \
+		cp $$views/6_final.v $$out/$$level.v || exit 1; \
+		cp $$views/$$level.lef $$views/$${level}_WC.lib $$views/$${level}_TC.lib $$views/$${level}_BC.lib $$out/ || exit 1; \
+		cp $$views/$${level}_WC.latency $$views/$${level}_TC.latency $$views/$${level}_BC.latency $$out/ || exit 1; \
+		for corner in SS TT FF; do \
+			cp $(BUILD)/signoff/$${level}_eco/parasitics/$$corner.spef $$out/$${level}_$$corner.spef || exit 1; \
+		done; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/ || exit 1; \
+		(cd $$out && sha256sum * > SHA256SUMS); \
+		echo "handoff: $$level views in $$out"; \
 	done
+	@mkdir -p $(BUILD)/handoff/run_reader/budgets
+	@ls $(CHECKS)/flat_timing/port_budgets/func/*.sdc $(CHECKS)/flat_timing/port_budgets/shift/*.sdc > /dev/null || \
+		{ echo "handoff: no port budgets; run make checks first"; exit 1; }
+	cp $(CHECKS)/flat_timing/port_budgets/func/*.sdc $(CHECKS)/flat_timing/port_budgets/shift/*.sdc $(BUILD)/handoff/run_reader/budgets/
+	@cd $(BUILD)/run_reader/eco/results && sha256sum run_reader.lef run_reader_WC.lib run_reader_TC.lib run_reader_BC.lib 6_final.gds \
+		| sed 's/6_final.gds/run_reader.gds/' | sort -k2 > $(BUILD)/handoff/read_by_top_eco.sha256
+	@cd $(BUILD)/handoff/run_reader && grep -E ' (run_reader\.lef|run_reader_(WC|TC|BC)\.lib|run_reader\.gds)$$' SHA256SUMS \
+		| sort -k2 | diff - $(BUILD)/handoff/read_by_top_eco.sha256 \
+		&& echo "handoff: the partition views read by the top's ECO are the handed-off files"
 
 # Repair a level's routed database by ECO, with the parasitics that sign-off
 # extracted from it, and stream the result under build/LEVEL/eco
 # The repaired database takes the place of the fill stage's, so the flow's own
 # final report writes its netlist, SPEF and GDS.
+# The top's ECO times against the partition's hand-off views and merges its
+# hand-off GDS
+nancy_cmu_eco_after = $(BUILD)/run_reader/keys/eco-abstract
+nancy_cmu_eco_views = $(BUILD)/run_reader/eco/results/run_reader.lef
+nancy_cmu_eco_settings = PARTITION_DIR=$(BUILD)/run_reader/eco/results
+
 define eco_rules
 .PHONY: $(1)-eco
 $(1)-eco: $(BUILD)/$(1)/eco/results/6_final.gds
 
-$(BUILD)/$(1)/keys/eco: $(BUILD)/$(1)/keys/final FORCE
-	$$(call write_key,$$(call eco_inputs,$(1)),$(BUILD)/$(1)/keys/final)
+$(BUILD)/$(1)/keys/eco: $(BUILD)/$(1)/keys/final $$($(1)_eco_after) FORCE
+	$$(call write_key,$$(call eco_inputs,$(1)),$(BUILD)/$(1)/keys/final $$($(1)_eco_after))
 
-$(BUILD)/$(1)/eco/results/6_final.gds: $(BUILD)/$(1)/keys/eco | $(BUILD)/$(1)/results/6_final.gds
+$(BUILD)/$(1)/eco/results/6_final.gds: $(BUILD)/$(1)/keys/eco | $(BUILD)/$(1)/results/6_final.gds $$($(1)_eco_views)
 	@for corner in SS FF; do \
 		test -f $(BUILD)/signoff/$(1)/parasitics/$$$$corner.spef || \
 			{ echo "$(1)-eco: no sign-off parasitics for $$$$corner; run make signoff-$(1) first"; exit 1; }; \
@@ -196,11 +243,11 @@ $(BUILD)/$(1)/eco/results/6_final.gds: $(BUILD)/$(1)/keys/eco | $(BUILD)/$(1)/re
 	cp $(BUILD)/$(1)/results/6_1_fill.sdc $(BUILD)/$(1)/results/6_final.sdc $(BUILD)/$(1)/eco/results/
 	@echo "$(1)-eco: started at $$$$(date +%T)"
 	@start=$$$$(date +%s); \
-	$(call orfs,$(1),/eco) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	$(call orfs,$(1),/eco) $$($(1)_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_ODB=$(BUILD)/$(1)/results/6_final.odb ECO_OUT_ODB=$(BUILD)/$(1)/eco/results/6_1_fill.odb \
 		ECO_SPEF_SLOW=$(BUILD)/signoff/$(1)/parasitics/SS.spef ECO_SPEF_FAST=$(BUILD)/signoff/$(1)/parasitics/FF.spef \
 		ECO_DRC_REPORT=$(BUILD)/$(1)/eco/reports/eco_drc.rpt ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 && \
-	$(call orfs,$(1),/eco) do-6_report do-gds; \
+	$(call orfs,$(1),/eco) $$($(1)_eco_settings) do-6_report do-gds; \
 	status=$$$$?; \
 	echo "$(1)-eco: ended after $$$$(( $$$$(date +%s) - start )) s with status $$$$status"; \
 	exit $$$$status
@@ -229,8 +276,8 @@ include ci.mk
 # Sign off each level with the sign-off command, then run the project's own
 # checks on the routed levels
 CHECKS := $(BUILD)/checks
-RUN_READER_FINAL := $(BUILD)/run_reader/results
-NANCY_CMU_FINAL := $(BUILD)/nancy_cmu/results
+RUN_READER_FINAL := $(BUILD)/run_reader/eco/results
+NANCY_CMU_FINAL := $(BUILD)/nancy_cmu/eco/results
 
 .PHONY: signoff signoff-run_reader signoff-nancy_cmu signoff-run_reader_eco signoff-nancy_cmu_eco checks
 signoff: signoff-run_reader_eco signoff-nancy_cmu_eco
@@ -262,10 +309,16 @@ checks:
 	python3 scripts/reset_xcheck.py --out $(CHECKS)/reset_xcheck $(NANCY_CMU_FINAL)/6_final.v $(RUN_READER_FINAL)/6_final.v
 	python3 scripts/latency.py --out $(CHECKS)/latency $(NANCY_CMU_FINAL)/6_final.v $(RUN_READER_FINAL)/6_final.v
 	mkdir -p $(CHECKS)/flat_timing_inputs
-	cp $(BUILD)/signoff/run_reader/layout/final.v $(CHECKS)/flat_timing_inputs/run_reader_final.v
-	cp $(BUILD)/signoff/nancy_cmu/layout/final.v $(CHECKS)/flat_timing_inputs/nancy_cmu_final.v
+	cp $(BUILD)/signoff/run_reader_eco/layout/final.v $(CHECKS)/flat_timing_inputs/run_reader_final.v
+	cp $(BUILD)/signoff/nancy_cmu_eco/layout/final.v $(CHECKS)/flat_timing_inputs/nancy_cmu_final.v
 	for level in $(LEVELS); do \
-		cp $(BUILD)/signoff/$$level/parasitics/SS.spef $(CHECKS)/flat_timing_inputs/$${level}_slow.spef || exit 1; \
-		cp $(BUILD)/signoff/$$level/parasitics/FF.spef $(CHECKS)/flat_timing_inputs/$${level}_fast.spef || exit 1; \
+		cp $(BUILD)/signoff/$${level}_eco/parasitics/SS.spef $(CHECKS)/flat_timing_inputs/$${level}_slow.spef || exit 1; \
+		cp $(BUILD)/signoff/$${level}_eco/parasitics/FF.spef $(CHECKS)/flat_timing_inputs/$${level}_fast.spef || exit 1; \
 	done
 	FLAT_TIMING_OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh $(CHECKS)/flat_timing_inputs
+
+# Write the bus plan from the top's hand-off database and the flat timing
+.PHONY: bus-plan
+bus-plan:
+	BUS_PLAN_ODB=$(NANCY_CMU_FINAL)/6_final.odb BUS_PLAN_FLAT=$(CHECKS)/flat_timing BUS_PLAN_OUT=$(CHECKS)/bus_plan.rst \
+		openroad -no_init -exit scripts/bus_plan.tcl

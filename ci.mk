@@ -28,7 +28,7 @@ ci-layout:
 	signoff run signoff/run_reader.toml --early $(BUILD)/run_reader/results/3_place.odb
 	$(MAKE) -j1 --no-print-directory check-floorplan
 	$(MAKE) -j1 --no-print-directory nancy_cmu-synth ABSTRACT_STAGE=place
-	signoff run signoff/nancy_cmu.toml --early $(BUILD)/nancy_cmu/results/1_synth.v
+	signoff run signoff/nancy_cmu.toml --early $(BUILD)/nancy_cmu/results/1_synth.v -D partition=build/run_reader/results
 
 # Hold the placed partition and the flow settings to the floorplan and scan targets
 check-floorplan: $(BUILD)/run_reader/results/3_place.odb

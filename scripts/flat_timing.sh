@@ -4,7 +4,8 @@
 # usage: scripts/flat_timing.sh INPUT_FOLDER
 # The folder holds run_reader_final.v, nancy_cmu_final.v and the slow and fast
 # SPEF of each level (run_reader_slow.spef and so on). Reports go to
-# FLAT_TIMING_OUT, by default build/checks/flat_timing.
+# FLAT_TIMING_OUT, by default build/checks/flat_timing, and the partition's
+# port budgets to its port_budgets folder.
 
 set -u -o pipefail
 
@@ -97,6 +98,11 @@ for mode in func shift; do
     fi
     echo "flat_timing.sh: bus table of $mode in $out/buses_$mode.rpt"
 done
+
+# Write the partition port budgets
+if ! tclsh "$root/scripts/port_budgets.tcl" "$out" func shift; then
+    failed=1
+fi
 
 if [ "$failed" != 0 ]; then
     echo "flat_timing.sh: FAIL"

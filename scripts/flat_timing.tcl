@@ -2,7 +2,8 @@
 
 # usage: FLAT_TIMING_MODE=func|shift FLAT_TIMING_CORNER=SS|FF
 #        RUN_READER_NETLIST=... NANCY_CMU_NETLIST=... RUN_READER_SPEF=... NANCY_CMU_SPEF=...
-#        [FLAT_TIMING_OUT=folder] [FLAT_TIMING_SDC=file] sta -no_init -exit scripts/flat_timing.tcl
+#        [FLAT_TIMING_OUT=folder] [FLAT_TIMING_SDC=file] [FLAT_TIMING_PARTITION_SDC=file]
+#        sta -no_init -exit scripts/flat_timing.tcl
 # FLAT_TIMING_PARASITICS=none and FLAT_TIMING_CLOCKS=ideal are for trial
 # netlists only, before the SPEFs and the clock trees exist.
 
@@ -623,6 +624,9 @@ puts $handle [join $report "\n"]
 close $handle
 puts [join $report "\n"]
 progress "reports in $out_dir"
+
+# Measure the partition port budgets
+source [file join $root scripts port_budgets.tcl]
 
 if {[llength $misses]} {
     foreach miss $misses {

@@ -2,11 +2,19 @@
 
 design = "designs/nancy_cmu.json"
 
+# Partition views
+# The top is judged with the views of the partition's hand-off database, after
+# its ECO. CI synthesizes the top against the placed partition and points
+# partition at build/run_reader/results instead.
+[vars]
+partition = "build/run_reader/eco/results"
+
 [[macro]]
 name = "run_reader"
-lef = "build/run_reader/results/run_reader.lef"
-gds = "build/run_reader/results/6_final.gds"
-lib = { slow = "build/run_reader/results/run_reader_WC.lib", typical = "build/run_reader/results/run_reader_TC.lib", fast = "build/run_reader/results/run_reader_BC.lib" }
+lef = "$partition/run_reader.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/run_reader_WC.lib", typical = "$partition/run_reader_TC.lib", fast = "$partition/run_reader_BC.lib" }
+report = "build/signoff/run_reader_eco/report.json"
 
 [[macro]]
 name = "fakeram7_64x256"
