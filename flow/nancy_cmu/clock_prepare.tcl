@@ -175,5 +175,8 @@ foreach inst $gates {
 }
 lappend tree_nets $ring_tree_net
 # The tree builder splits the names at spaces, so they go in as plain text.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+# Clusters are held to 30 um across. In the station strips the default let one
+# buffer drive registers 140 um apart along the edge, whose clock slew was
+# 102.8 ps at TT in r10 (u_east_station/job_error).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -clk_nets [join $tree_nets " "]]
 puts "clock_prepare: trees for [llength $tree_nets] clock nets"
