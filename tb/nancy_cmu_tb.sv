@@ -9,6 +9,8 @@ module nancy_cmu_tb;
   localparam int QuietLimit = 20000;
   localparam int RaceFirstJob = 3;
   localparam int RaceGaps = 8;
+  localparam int SenderLag = 32;
+  localparam int StallBeforeReset = 64;
 
   // Allow for the ring node's copy of the core status, which may be about 20 ring cycles old
   localparam realtime StatusAge = 120ns;
@@ -50,6 +52,7 @@ module nancy_cmu_tb;
   bit core_clock_on = 1;
   logic core_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic sender_rst_n = 1'b1;
 
   logic [255:0] fill_tdata;
   logic [2:0]   fill_tid;
@@ -99,7 +102,7 @@ module nancy_cmu_tb;
 
   fill_sender sender (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (sender_rst_n),
     .fill_tdata  (fill_tdata),
     .fill_tid    (fill_tid),
     .fill_tlast  (fill_tlast),
@@ -152,6 +155,7 @@ module nancy_cmu_tb;
   // Case data
   string test_name = "workload";
   string case_name = "";
+  string sender_reset = "with";
   logic [31:0] job_words [1 + JobWords * MaxJobs];
   int job_count = 0;
   int job_file_first [MaxJobs];
@@ -168,6 +172,11 @@ module nancy_cmu_tb;
   int expect_jobs_done = 0;
   int expect_crc_errors = 0;
   bit expect_last_error = 0;
+
+  // Blocks started and credits returned at the fill port since the last core reset
+  int port_blocks [6] = '{default: 0};
+  int port_credits [6] = '{default: 0};
+  bit port_in_block [8] = '{default: 0};
 
   int errors = 0;
   int quiet_cycles = 0;
@@ -247,13 +256,65 @@ module nancy_cmu_tb;
         if (fill_tvalid) $display("core: fill_tready rose %0d cycles after core reset, fill beat sent in that cycle",
                                   release_cycles - 1);
         else $display("core: fill_tready rose %0d cycles after core reset", release_cycles - 1);
-        if (!fill_tvalid && !sender.hold && sender.blocks_left() > 0)
+        if (!fill_tvalid && sender_rst_n && !sender.hold && sender.blocks_left() > 0)
           fail("the sender had no beat ready in the first cycle after core reset");
       end else begin
         if (fill_credit != 6'd0 || out_tvalid) fail("fill_credit or out_tvalid high before fill_tready after core reset");
         if (release_cycles == 13) fail("fill_tready still low 12 cycles after core_rst_n rose");
       end
     end else if (!fill_tready) fail("fill_tready low outside core reset");
+  end
+
+  // Assert the sender's reset with the core reset, and release it with, after or before the design
+  initial forever begin
+    int lag;
+    @(negedge core_rst_n);
+    sender_rst_n = 1'b0;
+    lag = 0;
+    case (sender_reset)
+      "late": begin
+        @(posedge core_rst_n);
+        wait (fill_tready === 1'b1);
+        repeat (SenderLag) @(negedge core_clk);
+        sender_rst_n = 1'b1;
+        $display("fill: sender left reset %0d cycles after fill_tready rose", SenderLag);
+      end
+      "early": begin
+        // Leave reset after the tests' rewind 1 ns into the reset, while the reset is still reaching the design
+        repeat (2) @(negedge core_clk);
+        sender_rst_n = 1'b1;
+        while (!core_rst_n) begin
+          @(negedge core_clk);
+          lag++;
+        end
+        $display("fill: sender left reset %0d cycles before core_rst_n rose", lag);
+      end
+      default: begin
+        @(posedge core_rst_n);
+        sender_rst_n = 1'b1;
+      end
+    endcase
+  end
+
+  // Check that no credit comes back for a block not sent since the core reset
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      port_blocks = '{default: 0};
+      port_credits = '{default: 0};
+      port_in_block = '{default: 0};
+    end else begin
+      for (int r = 0; r < 6; r++)
+        if (fill_credit[r]) begin
+          port_credits[r]++;
+          if (port_credits[r] > port_blocks[r])
+            fail($sformatf("fill_credit[%0d] pulse %0d since core reset, but only %0d blocks were sent to run %0d", r,
+                           port_credits[r], port_blocks[r], r));
+        end
+      if (fill_tvalid && fill_tready) begin
+        if (fill_tid < 3'd6 && !port_in_block[fill_tid]) port_blocks[fill_tid]++;
+        port_in_block[fill_tid] = !fill_tlast;
+      end
+    end
   end
 
   // Check that ring_out_frame falls with ring_rst_n
@@ -500,6 +561,12 @@ module nancy_cmu_tb;
       reg_check(RegBlocksIn, sender.blocks_accepted);
       reg_check(RegBlocksDropped, sender.blocks_uncredited);
       reg_check(RegCrcErrors, expect_crc_errors);
+
+      // Every half is free once the last job has ended
+      for (int r = 0; r < 6; r++)
+        if (sender.credits[r] != 2)
+          fail($sformatf("run %0d: the sender holds %0d credits at the end, expected 2 (%0d blocks, %0d credits)", r,
+                         sender.credits[r], port_blocks[r], port_credits[r]));
     end
     $display("counters: %0d jobs, %0d entries in, %0d dropped, %0d out, %0d blocks out checked", expect_jobs_done,
              expect_entries_in, expect_entries_dropped, expect_entries_out, expect_blocks_out);
@@ -668,11 +735,10 @@ module nancy_cmu_tb;
     $display("ring: hop counts, loose bytes and cut packets checked");
   endtask
 
-  task automatic test_core_reset(int job);
+  task automatic core_reset_pass(int job);
     int cut_beat;
     int cycles;
-    expect_jobs(0);
-    bench_reset();
+    int stall_kept = sink.stall_percent;
     for (int j = 0; j < job; j++) begin
       start_job(j);
       wait_start_taken(j);
@@ -689,6 +755,13 @@ module nancy_cmu_tb;
       @(negedge core_clk);
       cycles++;
     end
+
+    // Hold the output back in the passes with a skewed sender, so that the reset finds the block builder stalled
+    if (sender_reset != "with") begin
+      sink.stall_percent = 100;
+      repeat (StallBeforeReset) @(negedge core_clk);
+      $display("core: out_tready held low for %0d cycles", StallBeforeReset);
+    end
     $display("core: reset at output beat %0d, fill_tvalid %0d", sink.next_beat - job_sink_first[job], fill_tvalid);
     #0.3ns;
     core_rst_n = 1'b0;
@@ -697,6 +770,7 @@ module nancy_cmu_tb;
     #1ns;
     sender.rewind(job);
     sink.rewind(job_sink_first[job]);
+    sink.stall_percent = stall_kept;
     clear_expectations();
     reg_check(RegSnapshotLow, job_word(job, WordSnapshotLow), '1, " in core reset");
     reg_check(RegSnapshotHigh, job_word(job, WordSnapshotHigh), '1, " in core reset");
@@ -742,6 +816,34 @@ module nancy_cmu_tb;
       run_jobs(job + 2, 0);
     end
     check_counters(1);
+  endtask
+
+  // Run the case once for each order in which the fill sender and the design leave core reset
+  task automatic test_core_reset(int job);
+    string orders [$] = '{"with", "late", "early"};
+    if ($test$plusargs("sender_reset=")) orders = '{sender_reset};
+    foreach (orders[pass]) begin
+      string relation = orders[pass] == "late" ? "after" : orders[pass] == "early" ? "before" : "with";
+      sender_reset = orders[pass];
+      $display("core: pass %0d, the fill sender leaves each core reset %s the design", pass + 1, relation);
+      if (pass == 0) begin
+        expect_jobs(0);
+        bench_reset();
+      end else begin
+        // Reset while idle and send the case again
+        ring.wait_cycles(20);
+        @(negedge core_clk);
+        #0.2ns;
+        core_rst_n = 1'b0;
+        #1ns;
+        sender.rewind(0);
+        clear_expectations();
+        expect_jobs(0);
+        repeat (8) @(negedge core_clk);
+        release_core();
+      end
+      core_reset_pass(job);
+    end
   endtask
 
   task automatic test_ring_reset();
@@ -943,6 +1045,11 @@ module nancy_cmu_tb;
     void'($value$plusargs("discard=%d", discard));
     void'($value$plusargs("interleave=%s", interleave));
     void'($value$plusargs("order=%s", order));
+    void'($value$plusargs("sender_reset=%s", sender_reset));
+    if (sender_reset != "with" && sender_reset != "late" && sender_reset != "early") begin
+      $display("BENCH FAIL: +sender_reset=%s, expected with, late or early", sender_reset);
+      $finish;
+    end
 
     sender.random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     sink.random_state = 32'h7F4A_7C15 ^ (seed * 32'h0100_0193 + 3);
