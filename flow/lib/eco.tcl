@@ -43,10 +43,39 @@ proc eco_round {sdc} {
     }
 
     # Repair on the routed parasitics
+    # The flow's cell list applies here too. Without it the first r11 ECO
+    # repaired hold with HB4xp67 (93 ps at SS against about 20 at FF) and left
+    # 207 outer stream inputs 31.5 ps short of setup at sign-off. Hold repair
+    # keeps the same setup margin as setup repair.
+    set_dont_use $::env(DONT_USE_CELLS)
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+
+    # Delay the hold endpoints that the repair left
+    # repair_timing -hold can stop with a few endpoints open (RSZ-0064). In
+    # r11 it left the partition's first scan flop of chain 1 at -17.3 ps, one
+    # BUFx2 behind its port buffer. Each such pin gets a chain of BUFx2 beside
+    # its cell, at least 8 ps each at the fast corner.
+    set step 8.0
+    set added 0
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set slack [get_property $path slack]
+        set count [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $step))}]
+        set pin_name [get_full_name $pin]
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            set net [get_nets -of_objects $pin]
+            set name eco_hold_delay_${added}
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pin \
+                -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_out
+            incr added
+        }
+        puts [format "eco: %s at %.1f ps gets %d delay buffers" $pin_name $slack $count]
+    }
+    puts "eco: $added delay buffers at the hold endpoints that the repair left"
 
     # Free the resized cells for legalization
     # A locked cell that the repair upsized grows in place over its neighbour,
