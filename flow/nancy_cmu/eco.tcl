@@ -28,6 +28,52 @@ proc detailed_route {args} {
     detailed_route_unbounded {*}$args
 }
 
+# Delay the station taps that run early at the slow corner
+# The trunk's wires and the taps' delay buffers scale differently between SS
+# and FF, so the west station's port registers sat 62 ps before the mean at SS
+# in r11 (port skew limit 55.6 ps) while they met it at FF. Each BUFx2 ahead
+# of a tap adds about 20 ps at SS and 9 ps at FF, and a tap stays within
+# 25 ps after the mean at FF. The edit runs inside the ECO round, so its nets
+# are routed with the round's own.
+source $::env(FLOW_LIB)/clock_tree.tcl
+proc delay_station_taps {} {
+    set block [ord::get_db_block]
+    set step [dict create WC 20.0 BC 9.0]
+    foreach corner {WC BC} {
+        set mean($corner) [mean_clock_arrival core_clk $corner]
+    }
+    foreach tap {west east} {
+        set pins {}
+        foreach inst [$block getInsts] {
+            if {![string match SDFH* [[$inst getMaster] getName]]} continue
+            if {[clock_tap [[$inst findITerm CLK] getNet]] ne "clock_tap_region_$tap"} continue
+            lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+        }
+        foreach corner {WC BC} {
+            set offset($corner) [expr {[corner_arrival $pins $corner] - $mean($corner)}]
+        }
+        set count [expr {int(floor(-$offset(WC) / [dict get $step WC]))}]
+        set count [expr {min($count, int(floor((25.0 - $offset(BC)) / [dict get $step BC])))}]
+        puts [format "eco: %s tap registers %+.1f ps (WC) and %+.1f ps (BC) from the mean, %d delay buffers" \
+            $tap $offset(WC) $offset(BC) [expr {max($count, 0)}]]
+        set input [get_pins clock_tap_region_$tap/A]
+        for {set i 0} {$i < $count} {incr i} {
+            set name clock_tap_region_${tap}_eco_delay_$i
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
+                -buffer_name $name -net_name ${name}_out
+            set buffer [$block findInst $name]
+            $buffer setLocation {*}[[$block findInst clock_tap_region_$tap] getLocation]
+            $buffer setPlacementStatus PLACED
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+        }
+    }
+}
+rename repair_design repair_design_plain
+proc repair_design {args} {
+    delay_station_taps
+    repair_design_plain {*}$args
+}
+
 # Repair the routed database in one round
 # The flow SDC leaves scan_en free, so the shift paths get their hold repair.
 read_db $::env(ECO_ODB)
