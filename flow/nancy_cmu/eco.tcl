@@ -68,6 +68,17 @@ proc delay_station_taps {} {
         }
     }
 }
+# Repair setup without buffer removal
+# The r11 ECO crashed in its first setup pass (signal 11 in
+# Resizer::stitchTrees under UnbufferMove::doMove) on the routed top.
+rename repair_timing repair_timing_plain
+proc repair_timing {args} {
+    if {[lsearch -exact $args -setup] >= 0} {
+        lappend args -skip_buffer_removal
+    }
+    repair_timing_plain {*}$args
+}
+
 rename repair_design repair_design_plain
 proc repair_design {args} {
     delay_station_taps
