@@ -68,13 +68,15 @@ proc delay_station_taps {} {
         }
     }
 }
-# Repair setup without buffer removal
-# The r11 ECO crashed in its first setup pass (signal 11 in
-# Resizer::stitchTrees under UnbufferMove::doMove) on the routed top.
+# Repair setup by sizing only
+# On the routed top the r11 ECO crashed in its first setup pass with buffer
+# removal (signal 11 in Resizer::stitchTrees under UnbufferMove::doMove), and
+# stopped without it on a buffering move (RSZ-0074, no tree from the global
+# routes for net950).
 rename repair_timing repair_timing_plain
 proc repair_timing {args} {
     if {[lsearch -exact $args -setup] >= 0} {
-        lappend args -skip_buffer_removal
+        lappend args -skip_buffer_removal -skip_buffering
     }
     repair_timing_plain {*}$args
 }
