@@ -194,6 +194,26 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 283 tracks (``u_run5`` east edge), left to detailed routing
      - 6 router markers at ``u_run5``'s east edge; deck clean in 407 sampled windows
      - 198,245
+   * - r11
+     - ``dc0c18b``
+     - run_reader
+     - ECO, sign-off ``--record``
+     - +7.6 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - 21,872 (54.18%)
+   * - r11
+     - ``f8211f3``
+     - nancy_cmu
+     - routed, sign-off ``--only`` timing, clocks, electrical, routing, placement (before its ECO)
+     - +2.9 (sign-off)
+     - 0
+     - -55.4 (sign-off, FF, 352 endpoints)
+     - 0
+     - 0 router markers, no short; deck not run
+     - 194,937
 
 Records
 -------
@@ -209,3 +229,4 @@ Records
 * `r08: both levels rebuilt, partition clock and scan changes <r08_rebuild.rst>`_
 * `r09: nancy_cmu routed and signed off, first run_reader ECO <r09_top_signoff.rst>`_
 * `r10: top grid and taps, partition pins above the SRAM group <r10_grid_pins_and_clocks.rst>`_
+* `r11: new outline, both levels rebuilt, the partition's ECO <r11_closure.rst>`_

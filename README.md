@@ -4,29 +4,32 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![nancy_cmu routed: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_route.png)
 
-The design is **not signed off**. Both levels are scanned, clocked, routed and streamed to GDS by `make final`. The partition `run_reader` was rebuilt in r10 with its stream pins above the SRAM group and its clock branches kept off the inner SRAM column. Its full `signoff run --record` now passes setup, slew, capacitance, port skew and clock slew, and fails on one scan input without a port buffer (with one hold path behind it, -13.0 ps at SS) and, as before, two router markers at SRAM pins. The top `nancy_cmu` of r10 was rebuilt on the r08 partition with a denser supply grid, its router held to M7 and its station taps moved. A sign-off run of its logic, layout, deck and timing checks (r10, `--only`) passes IR (drop under 1.9% on both nets, 18.5% in r09), placement, grid, equivalence, structure and crossings, and misses hold (-61.1 ps at FF before any ECO), slew, one port register's skew by 0.5 ps, clock slew at the east station, and one short where six router markers remain at `u_run5`'s east edge. No ECO has run on either r10 level to its end, and the top has not been built on the r10 partition. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels are scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). In run r11 both levels were rebuilt from synthesis on the RTL-freeze outline. The partition `run_reader` routed clean in 29 minutes of detailed routing, and its ECO database (`build/run_reader/eco`), which is its hand-off database, was signed off with `signoff run signoff/run_reader_eco.toml --record` (result below). The top `nancy_cmu` was built on the partition's views, routed clean (no router marker, no short), and meets setup (+2.9 ps at SS) before its ECO, but misses hold at its input ports (-55.4 ps at FF), port skew at the west station (62.0 ps at SS) and clock slew there (110.1 ps at TT). Its ECO and the ECO's sign-off have not completed, and flat timing was not run on the r11 databases. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader routed, sign-off: met, +10.9 ps (r10; -41.5 ps in r08). nancy_cmu routed on the r08 partition's views, sign-off: -1.8 ps, 1 endpoint in the block packer (r10) | r10 |
-| hold at SS and FF | met | run_reader routed, sign-off: -13.0 ps at SS and -2.3 ps at FF, all on the one path from `scan_in[3]`, which has no port buffer (r10; -95.0 ps and 289 endpoints at FF in r08). nancy_cmu routed, sign-off: -27.3 ps at SS (71 endpoints), -61.1 ps at FF (292 endpoints), mainly `fill_tvalid` and `fill_tid` into the west station (r10); the top's hold is left to its ECO, which has not run | r10 |
+| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps. nancy_cmu routed, before its ECO, sign-off: +2.9 ps | r11 |
+| hold at SS and FF | met | run_reader ECO database, sign-off: +9.5 ps at the worst corner. nancy_cmu routed, before its ECO: -34.4 ps at SS and -55.4 ps at FF (352 endpoints), at the west input ports and one scan input | r11 |
+| sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 29 checks passed). nancy_cmu: not signed off | r11 |
+| port skew at port registers | 55.6 ps | run_reader 22.2 ps. nancy_cmu 62.0 ps at SS, the west station | r11 |
+| clock slew | 60 ps at TT | run_reader 50.2 ps. nancy_cmu 110.1 ps at TT on 4 pins of the west station | r11 |
 | sustained rate | at least 0.85 input entries a cycle | 0.989 at `ENTRY_BUFFER_DEPTH` = 2 | bench `+test=workload`, commit `9fe8f57` |
 | one run alone through every hop | one entry a cycle | 0.969 | bench `+test=hop`, commit `9e22acd` |
 | fill latency | 6 cycles | 3 (runs 0 to 2) and 4 (runs 3 to 5, `u_run5` included), in simulation of the routed netlists | `scripts/latency.py`, r09 |
 | output latency | 4 cycles | 2, in simulation of the routed netlists | `scripts/latency.py`, r09 |
-| partition utilization | 54% | 52.93% routed in r10, below the script's 1-point tolerance, in the outline of 158.652 x 140.64 um that held 54.05% in r08; the r10 layout needs fewer hold buffers | r10, `scripts/utilization.tcl` |
-| die | a strip of about 6:1 | 1,126.1 x 176.0 um (6.4:1) | r04 |
-| partition cells | about 23,000 | 33,555 synthesized at depth 2, the accepted depth nearest the estimate; 37,147 placed after scan, clock tree and hold repair | r10 |
+| partition utilization | 54% | 54.18% routed after the ECO (53.95% before it) | r11, `scripts/utilization.tcl` |
+| die | a strip of about 6:1 | 1,107.344 x 176.04 um (6.3:1); partition 155.52 x 140.64 um | r11 |
+| partition cells | about 23,000 | 33,555 synthesized at depth 2, the accepted depth nearest the estimate; 37,748 placed after scan, clock tree, hold repair and ECO | r11 |
 | top cells | about 15,000 | 41,495 synthesized, 56,705 placed with scan, 62,506 after the clock tree with 207 hold buffers; 51,757 routed, taps and fill aside | r08, r09 |
 | SLVT share | at most 32% of cells | 0% (LVT only) in both routed levels and in the 276,019 cells of the whole design | `scripts/vt_mix.tcl`, r10 |
-| static IR drop | 1.0% partition, 2.0% top | run_reader: `ir` passes at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r10). nancy_cmu: `ir` passes, VDD 1.86% and VSS 1.89% at the worst node (the partitions' supply nodes), read from the sign-off's node voltages (r10, 18.5% on VDD in r09) | r10 |
-| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass; the router's checker finds two M4 spacing markers at SRAM pins (r08, r10). nancy_cmu: the deck finds nothing in the 407 windows it ran; the router left six markers where `u_run5`'s outer tie-off nets meet its east edge, and LVS finds one short there (r10); no signal wire above M7. The kit has no antenna rules | r10 |
+| static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu: VDD 1.86% and VSS 1.89% at the worst node, read from the sign-off's node voltages (r10; not run on r11) | r11, r10 |
+| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu: no router marker and no short (r11); the deck and LVS did not run on r11. The kit has no antenna rules | r11 |
 | scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the routed partition (r10); 8 x 4,929 to 4,931 and 1 x 498 flops, shift passes on the routed top with the routed partitions (367 s) | `scripts/scan_shift.py`, r09 |
 | flat timing across both levels | met at SS and FF | setup -41.5 ps at SS (partition decoder); hold -66.6 ps at SS and -95.0 ps at FF; segment slack of every bus in the run record | `scripts/flat_timing.sh`, r09 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
-| mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 16, run_reader 28 and 19 | CI, commit `cc7faf4` |
+| mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 17, run_reader 28 and 19 | testbench record, commit `f6291f2` |
 
 ## RTL freeze
 
@@ -41,7 +44,7 @@ The RTL is frozen at commit `9fe8f57`, from which every database from r04 to r06
 | die of `nancy_cmu` | 1,107.344 um | 176.04 um | 194,937 um2 (6.3:1) |
 | die of `run_reader` | 155.52 um | 140.64 um | 21,872 um2 |
 
-The outline at RTL freeze was 158.652 x 140.64 um for the partition and 1,126.136 x 176.04 um for the die, and the specification's area limits are those figures. The r10 partition held 52.93% routed in it, so the partition is now 3.132 um narrower: its placed cells hold 52.11% of the new core in run s12, and r10 added about 400 um2 of clock and hold buffers after placement, which gives about 54% routed. The routed figure of the new outline has not been measured yet. The top's outline follows from six partitions, four 12 um channels, a 100 um top-logic strip, 12 um station strips, a 17 um south corridor and a 16 um north corridor.
+The outline at RTL freeze was 158.652 x 140.64 um for the partition and 1,126.136 x 176.04 um for the die, and the specification's area limits are those figures. The r10 partition held 52.93% routed in it, so the partition was made 3.132 um narrower. In r11 it holds 53.95% routed and 54.18% after its ECO (`scripts/utilization.tcl`). The top's outline follows from six partitions, four 12 um channels, a 100 um top-logic strip, 12 um station strips, a 17 um south corridor and a 16 um north corridor.
 
 ## Layout of the repository
 
@@ -75,12 +78,10 @@ This is what continuous integration runs. It checks the model, that the bench ca
 
 Each item below is work that has not been done or a target that is not met yet. The run records give the figures.
 
-- The top has not been built on the r10 partition, whose pins now stand above the SRAM group. The next build of the top takes the partition's new views and rebuilds from synthesis, and the partition itself rebuilds from placement for the scan input buffers (commit `77da35e`), which have not been built at that level.
-- The top's hold misses by up to 61.1 ps at FF (r10). The route stage repairs setup only, and the top's ECO has not run. The west station's port registers arrive late at FF and early at SS against the mean, because the trunk's wires and the taps' delay buffers scale differently between the corners; the chain lengths balance the two corners only on average. One west station register exceeds the port skew limit by 0.5 ps at FF.
-- The top's scan enable net reaches the root east buffer's SE pins with 0.398 ns of slew at SS (161 pins over 0.32 ns), and one east station leaf net reaches 18 clock pins with 102.8 ps of slew at TT (r10). The route stage's repair works on global-route parasitics and misses both; the ECO works on the extracted ones and has not run on the top.
-- The top's router left six markers and LVS one short where the tie-off nets of `u_run5`'s outer inputs enter its east edge beside the east station's port registers (r10). In r09 the router cleared the same spot. With the r10 partition those pins move 90 um higher, away from the station.
-- The partition's r10 ECO was started on the r10 database and had not finished routing when this record was written; the r09 ECO of the r08 partition failed placement, routing, DRC and LVS where the repair upsized locked cells in place, which `flow/lib/eco.tcl` now legalizes.
-- The misses of both levels' `signoff run` stand in `signoff/pending` with their figures.
-- Both levels are well above the cell estimates: the partition at 33,563 cells synthesized against 23,000, the top at 41,454 against 15,000 (decoder aligner, block packer, five-entry hop buffers, CRC steps), and the partition's hold repair adds about 6,500 buffers, most on the scan paths.
-- The SRAM clocks lead the registers that drive them by about 27 ps rather than the planned 40, because the tree offers no ungated net nearer the target.
+- The top's hold at its west input ports (-55.4 ps at FF, 352 endpoints, r11) and the west station's port skew (62.0 ps at SS) have one cause: the west station's registers sit 56 ps before the mean clock arrival at SS and 16 ps after it at FF, since the trunk's wires and the taps' delay chains scale differently between the corners. Repairing the hold with data delay then costs the same paths their setup at SS. The top's ECO of r11 was still routing when this was written, and its own timing after repair showed setup at -105.7 ps on those paths, because the delay chains that it puts at the endpoints that hold repair leaves do not yet respect setup. The fix belongs in the top's clock structure, so that each branch to a port register has the same mix of wire and cells.
+- The top's clock slew at the west station (110.1 ps at TT on 4 pins) and its data slew (0.340 ns at SS on 4 placer buffers) stand in `signoff/pending`.
+- Flat timing across both levels, the bus plan, the port budget SDC, the scan shift, four-state reset and latency simulations and `make handoff` have not been run on the r11 databases. Their last figures are from r09.
+- Detailed routing in an ECO still visits the whole level in its first rounds: the partition's ECO took 26 minutes on 5 threads for 1,325 nets.
+- Both levels are well above the cell estimates: the partition at 33,555 cells synthesized against 23,000, the top at 41,454 against 15,000 (decoder aligner, block packer, five-entry hop buffers, CRC steps).
+- A ring reset leaves the bytes of a packet in passage zero at the ring output, and the next status copy after a ring reset sets `LAST_JOB_ERROR` again. The interface specification describes both as they are; the RTL is frozen.
 - Mutant survivors that no input at the ports can show are listed in the testbench record of the run records.
