@@ -121,9 +121,9 @@ run_reader sign-off
      - 37,080
      - 37,748
 
-The ECO added 668 cells and moved or resized none (``frozen`` passes). Static drop is 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on the abstract SRAM model, and power 20.5 mW at the sustained workload. Mutants, coverage, gate-level simulation, DRC and LVS pass. The previous pending rows of the partition are gone.
+The ECO added 668 cells and moved or resized none (``frozen`` passes). Static drop is 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on the abstract SRAM model, and power 20.5 mW at the sustained workload. Mutants, coverage, gate-level simulation, DRC and LVS pass. The previous pending rows of the partition are gone. ``scripts/scan_shift.py`` on the ECO netlist shifts through all four chains (4 x 1,230 flops, 0 errors, 42 s), and ``scripts/utilization.tcl`` reads 54.18%.
 
 Not run on r11
 --------------
 
-The top's ECO was still in detailed routing at the end of this run's time, so the top's hand-off database has no sign-off, and the top's deck, LVS, IR and gate-level checks did not run on r11. Flat timing, the bus plan, the port budgets, the scan shift of the top, the four-state reset and latency simulations and ``make handoff`` did not run on r11 either.
+The top's ECO was still in detailed routing at the end of this run's time, so the top's hand-off database has no sign-off, and the top's deck, LVS, IR and gate-level checks did not run on r11. Flat timing, the bus plan, the port budgets, the scan shift of the top, the Vt mix, the four-state reset and latency simulations and ``make handoff`` did not run on r11 either.

@@ -26,7 +26,7 @@ The design is **not signed off**. Both levels are scanned, clocked, routed and s
 | SLVT share | at most 32% of cells | 0% (LVT only) in both routed levels and in the 276,019 cells of the whole design | `scripts/vt_mix.tcl`, r10 |
 | static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu: VDD 1.86% and VSS 1.89% at the worst node, read from the sign-off's node voltages (r10; not run on r11) | r11, r10 |
 | DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu: no router marker and no short (r11); the deck and LVS did not run on r11. The kit has no antenna rules | r11 |
-| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the routed partition (r10); 8 x 4,929 to 4,931 and 1 x 498 flops, shift passes on the routed top with the routed partitions (367 s) | `scripts/scan_shift.py`, r09 |
+| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11); 8 x 4,929 to 4,931 and 1 x 498 flops, shift passes on the routed top with the routed partitions (367 s) | `scripts/scan_shift.py`, r09 |
 | flat timing across both levels | met at SS and FF | setup -41.5 ps at SS (partition decoder); hold -66.6 ps at SS and -95.0 ps at FF; segment slack of every bus in the run record | `scripts/flat_timing.sh`, r09 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
 | mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 17, run_reader 28 and 19 | testbench record, commit `f6291f2` |
