@@ -214,6 +214,16 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 0
      - 0 router markers, no short; deck not run
      - 194,937
+   * - r11
+     - ``862aeb4``
+     - nancy_cmu
+     - ECO, stopped in detailed routing (DRT-1231)
+     - -105.7 (ECO's own timing after repair)
+     - not measured
+     - not measured
+     - 0
+     - 527 router markers when it stopped
+     - 194,937
 
 Records
 -------

@@ -78,6 +78,13 @@ Setup is met at +2.9 ps at SS (-1.8 ps in r10). The mean register clock arrival 
 
 The top's ECO first crashed in its first setup pass (signal 11 in ``Resizer::stitchTrees`` under ``UnbufferMove::doMove``). Setup repair in the top's ECO now skips buffer removal. The tap delay step of the ECO added no buffer at the west tap, because its limit of 25 ps after the mean at FF allowed none with the west registers already 16 ps late there.
 
+The second try stopped on a buffering move (``RSZ-0074 Failed to build tree from global routes for pin 'input951/Y' and net 'net950'``), so setup repair in the top's ECO now only sizes. The third try repaired setup to -13.3 ps and hold to -38.9 ps in its own timing (``RSZ-0064``), and the delay chains that it then put at 27 hold endpoints of the west station took those input paths to -105.7 ps of setup. The chains do not look at setup, and at the west station they cannot help: its registers are early at SS and late at FF, so hold at FF and setup at SS squeeze the same input paths. Detailed routing of its 5,182 nets then stopped in its third round, after 30 minutes::
+
+    [ERROR DRT-1231] Pin u_block_builder/packer/last_key\[79\]$_SDFF_PN0_/SI does not have access point
+    [ERROR DRT-1231] Pin u_root_east_buffer/in_entry\[185\]$_DFF_P_/SE does not have access point
+
+The top therefore has no ECO database in r11. The next top run needs three changes: the west station's clock branch built to track the mean at both corners, the delay chains bounded by the endpoint's setup slack, and the ECO's router given the nets at pins without access points to route again.
+
 run_reader sign-off
 -------------------
 
@@ -126,4 +133,4 @@ The ECO added 668 cells and moved or resized none (``frozen`` passes). Static dr
 Not run on r11
 --------------
 
-The top's ECO was still in detailed routing at the end of this run's time, so the top's hand-off database has no sign-off, and the top's deck, LVS, IR and gate-level checks did not run on r11. Flat timing, the bus plan, the port budgets, the scan shift of the top, the Vt mix, the four-state reset and latency simulations and ``make handoff`` did not run on r11 either.
+The top's ECO did not complete (above), so the top's hand-off database has no sign-off, and the top's deck, LVS, IR and gate-level checks did not run on r11. Flat timing, the bus plan, the port budgets, the scan shift of the top, the Vt mix, the four-state reset and latency simulations and ``make handoff`` did not run on r11 either.

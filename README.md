@@ -4,7 +4,7 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![nancy_cmu routed: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_route.png)
 
-The design is **not signed off**. Both levels are scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). In run r11 both levels were rebuilt from synthesis on the RTL-freeze outline. The partition `run_reader` routed clean in 29 minutes of detailed routing, and its ECO database (`build/run_reader/eco`), which is its hand-off database, was signed off with `signoff run signoff/run_reader_eco.toml --record` (result below). The top `nancy_cmu` was built on the partition's views, routed clean (no router marker, no short), and meets setup (+2.9 ps at SS) before its ECO, but misses hold at its input ports (-55.4 ps at FF), port skew at the west station (62.0 ps at SS) and clock slew there (110.1 ps at TT). Its ECO and the ECO's sign-off have not completed, and flat timing was not run on the r11 databases. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels are scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). In run r11 both levels were rebuilt from synthesis on the RTL-freeze outline. The partition `run_reader` routed clean in 29 minutes of detailed routing, and its ECO database (`build/run_reader/eco`), which is its hand-off database, passes `signoff run signoff/run_reader_eco.toml --record` (SIGNOFF PASS, 29 checks). The top `nancy_cmu` was built on the partition's views, routed clean (no router marker, no short), and meets setup (+2.9 ps at SS) before its ECO, but misses hold at its input ports (-55.4 ps at FF), port skew at the west station (62.0 ps at SS) and clock slew there (110.1 ps at TT). Its ECO stopped in detailed routing (DRT-1231) after two tool failures in setup repair, so the top has no ECO database and no hand-off sign-off, and flat timing was not run on the r11 databases. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ This is what continuous integration runs. It checks the model, that the bench ca
 
 Each item below is work that has not been done or a target that is not met yet. The run records give the figures.
 
-- The top's hold at its west input ports (-55.4 ps at FF, 352 endpoints, r11) and the west station's port skew (62.0 ps at SS) have one cause: the west station's registers sit 56 ps before the mean clock arrival at SS and 16 ps after it at FF, since the trunk's wires and the taps' delay chains scale differently between the corners. Repairing the hold with data delay then costs the same paths their setup at SS. The top's ECO of r11 was still routing when this was written, and its own timing after repair showed setup at -105.7 ps on those paths, because the delay chains that it puts at the endpoints that hold repair leaves do not yet respect setup. The fix belongs in the top's clock structure, so that each branch to a port register has the same mix of wire and cells.
+- The top's hold at its west input ports (-55.4 ps at FF, 352 endpoints, r11) and the west station's port skew (62.0 ps at SS) have one cause: the west station's registers sit 56 ps before the mean clock arrival at SS and 16 ps after it at FF, since the trunk's wires and the taps' delay chains scale differently between the corners. Repairing the hold with data delay then costs the same paths their setup at SS. The top's ECO of r11 stopped in detailed routing (DRT-1231, pins without access point), and its own timing after repair showed setup at -105.7 ps on those paths, because the delay chains that it puts at the endpoints that hold repair leaves do not yet respect setup. The fix belongs in the top's clock structure, so that each branch to a port register has the same mix of wire and cells.
 - The top's clock slew at the west station (110.1 ps at TT on 4 pins) and its data slew (0.340 ns at SS on 4 placer buffers) stand in `signoff/pending`.
 - Flat timing across both levels, the bus plan, the port budget SDC, the scan shift, four-state reset and latency simulations and `make handoff` have not been run on the r11 databases. Their last figures are from r09.
 - Detailed routing in an ECO still visits the whole level in its first rounds: the partition's ECO took 26 minutes on 5 threads for 1,325 nets.
