@@ -446,17 +446,62 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock the decoded fill valids ahead of their cluster
+# The west station decodes fill_tid into six beat_valid registers through one
+# inverter and an AND5, so their hold paths from the ports are the shortest of
+# the station. In r12 beat_valid[5] kept -18.4 ps of hold at FF against
+# +47.9 ps of setup at SS, which BUFx2 delay (about 2.2 ps of SS setup for
+# each ps of FF hold) cannot share out. These registers are moved from their
+# cluster buffer to its input net, about 20 ps earlier, which gives hold at
+# about 1.5 ps of setup a ps and also launches the mid station's gate enable
+# earlier. They stay well inside the 55.6 ps port skew limit.
+set early_registers 0
+foreach path [find_timing_paths -from [get_ports {fill_tid* fill_tvalid}] -path_delay min -group_path_count 100 -endpoint_path_count 1] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_split_* [[$driver getInst] getName]]} continue
+    set input_net [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $input_net
+    incr early_registers
+}
+estimate_parasitics -placement
+puts "clock: $early_registers fill valid registers moved ahead of their cluster buffers"
+
 # Delay the clock gates whose enable arrives late
 # A gate's clock pin leads its registers by the depth of its tree, so its
 # enable has about 130 ps less than a register path. The mid station's data
 # gate takes its enable from the west station's beat_valid registers, 540 um
 # away, and missed by 41.7 ps at global route (r12) against 11.8 ps on the
-# placement estimate here, while the registers that it gates launch into the
-# partitions with 269 ps to spare. Such a gate is delayed, with its
-# registers, by the smaller of its enable's shortfall against 60 ps and the
-# setup slack of the paths that its registers launch, less 30 ps. Hold at its
-# registers is repaired below. A gate with a register on a port path is left
-# alone, since port registers must stay within 55.6 ps of the mean.
+# placement estimate here. Such a gate is delayed, with its registers, by the
+# smaller of its enable's shortfall against 60 ps and the setup slack of the
+# paths that its registers launch, less 30 ps. Hold at its registers is
+# repaired below. A gate with a register on a port path is left alone, since
+# port registers must stay within 55.6 ps of the mean.
+#
+# Where its registers launch into a partition, the partition's own input
+# budget bounds the delay instead of the timing view: the pin must be reached
+# within 75% of the period after the mean arrival. In r12 the mid station's
+# gate was delayed by 104 ps against 266 ps of slack through the view, and
+# the flat timing then missed by 49.2 ps into u_run5. The flat timing also
+# derates the top's clock paths by 5% each way (10% of the launch clock
+# arrival) and the data path by 5%, and the long fill segments lost about
+# 40 ps from this estimate to the routed parasitics, so all three are kept
+# back as well. On the r12 figures this allows about 48 ps.
+proc partition_budget_slack {registers mean} {
+    set worst 1e9
+    foreach path [find_timing_paths -from $registers -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {![string match u_run*/* [get_full_name $pin]]} continue
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        set launch [get_property [lindex [get_property $path points] 0] arrival]
+        set slack [expr {$mean + 0.75 * 1111.0 - $arrival - 0.1 * $launch - 0.05 * ($arrival - $launch) - 40.0}]
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
 proc gated_registers {gate} {
     set pins {}
     set nets [list [[$gate findITerm GCLK] getNet]]
@@ -489,7 +534,8 @@ foreach gate [$block getInsts] {
     set registers [gated_registers $gate]
     if {[llength $registers] == 0 || [on_port_path $registers]} continue
     set launched [get_property [lindex [find_timing_paths -from $registers -path_delay max] 0] slack]
-    set delay [expr {min(60.0 - $enable, $launched - 30.0)}]
+    set budget [partition_budget_slack $registers $mean(WC)]
+    set delay [expr {min(60.0 - $enable, $launched - 30.0, $budget)}]
     if {$delay < 10.0} continue
     lassign [best_mix $delay [expr {$delay * [dict get $element stage BC] / [dict get $element stage WC]}] $element] miss stages buffers
     set prefix clock_skew_[regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]
@@ -501,8 +547,8 @@ foreach gate [$block getInsts] {
         insert_delay_chain $iterm $buffers ${prefix}_delay
     }
     estimate_parasitics -placement
-    puts [format "clock: %s enable at %.1f ps, its registers launch with %.1f ps, delayed by %d stages and %d buffers" \
-        [$gate getName] $enable $launched $stages $buffers]
+    puts [format "clock: %s enable at %.1f ps, its registers launch with %.1f ps (%.1f ps to partition budgets), delayed by %d stages and %d buffers" \
+        [$gate getName] $enable $launched $budget $stages $buffers]
     incr skewed
 }
 puts "clock: $skewed clock gates delayed for their enables"
