@@ -81,7 +81,7 @@ The implementation plan was reviewed twice before RTL, by reading it against the
      - Initial credits pulsed after reset are lost when the sender leaves reset later than the design.
      - high
      - A core reset sets the sender's credit count to two a run, and the design pulses ``fill_credit`` only for halves freed later.
-     - Bench run ``core_reset``. The bench's sender leaves reset with the design, so the other order of release is covered by the rule that the design pulses no credit after reset, not by a run.
+     - Bench run ``core_reset``, in three passes: the fill sender leaves reset with the design, 32 cycles after ``fill_tready`` rises (``late``), and two cycles after ``core_rst_n`` falls (``early``). The bench also counts credits at the fill port, apart from the sender.
    * - S4
      - A job in which every entry is dropped, or every run is disabled, has no defined output, and a sink waiting for the last-block flag waits forever.
      - medium

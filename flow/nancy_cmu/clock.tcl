@@ -446,29 +446,51 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock the decoded fill valids ahead of their cluster
+# Clock the decoded fill valids from the earliest cluster beside them
 # The west station decodes fill_tid into six beat_valid registers through one
 # inverter and an AND5, so their hold paths from the ports are the shortest of
 # the station. In r12 beat_valid[5] kept -18.4 ps of hold at FF against
 # +47.9 ps of setup at SS, which BUFx2 delay (about 2.2 ps of SS setup for
-# each ps of FF hold) cannot share out. These registers are moved from their
-# cluster buffer to its input net, about 20 ps earlier, which gives hold at
-# about 1.5 ps of setup a ps and also launches the mid station's gate enable
-# earlier. They stay well inside the 55.6 ps port skew limit.
-set early_registers 0
+# each ps of FF hold) cannot share out, while an earlier clock gives hold at
+# about 1.5 ps of setup a ps. Each of these registers moves to the cluster
+# buffer within 20 um of it that arrives earliest, if that gains 4 ps at SS.
+# Moving them to the long leaf net ahead of the cluster buffer, tried first,
+# made them 15 ps later with 100 ps of clock slew.
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[string match clock_split_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend clusters [list [$inst getName] [microns $x] [microns $y] \
+            [corner_arrival [list [get_pins [$inst getName]/Y]] WC]]
+    }
+}
+set moved_registers 0
 foreach path [find_timing_paths -from [get_ports {fill_tid* fill_tvalid}] -path_delay min -group_path_count 100 -endpoint_path_count 1] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
     set driver [[$clock_pin getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match clock_split_* [[$driver getInst] getName]]} continue
-    set input_net [[[$driver getInst] findITerm A] getNet]
+    set current [[$driver getInst] getName]
+    lassign [$inst getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
+    set best [lsearch -inline -exact -index 0 $clusters $current]
+    set now [lindex $best 3]
+    foreach cluster $clusters {
+        lassign $cluster name cluster_x cluster_y arrival
+        if {abs($cluster_x - $x) + abs($cluster_y - $y) <= 20.0 && $arrival < [lindex $best 3]} {
+            set best $cluster
+        }
+    }
+    if {[lindex $best 3] > $now - 4.0} continue
     $clock_pin disconnect
-    $clock_pin connect $input_net
-    incr early_registers
+    $clock_pin connect [[[$block findInst [lindex $best 0]] findITerm Y] getNet]
+    puts [format "clock: %s moved to %s, %.1f ps earlier at WC" [$inst getName] [lindex $best 0] [expr {$now - [lindex $best 3]}]]
+    incr moved_registers
 }
 estimate_parasitics -placement
-puts "clock: $early_registers fill valid registers moved ahead of their cluster buffers"
+puts "clock: $moved_registers fill valid registers moved to earlier clusters"
 
 # Delay the clock gates whose enable arrives late
 # A gate's clock pin leads its registers by the depth of its tree, so its

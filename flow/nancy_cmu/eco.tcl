@@ -81,6 +81,69 @@ proc shortcut_buffer_chains {} {
     return $moved
 }
 
+# Take stages off the partition taps that routing made late
+# The clock stage balances each partition's clock pin, plus the latency of its
+# view, against the mean register arrival on placement parasitics. After
+# routing, the stage chains of the central taps ran slower than their
+# estimate: in the r12 flat timing at SS the registers of u_run3 were 116.9 ps
+# after the top's mean and those of u_run5 20.7 ps. Each late tap loses the
+# number of stages, from the end of its chain, that brings it nearest the
+# mean at SS and FF together, where that gains at least 5 ps. The hops that
+# this moves are repaired below.
+source $::env(FLOW_LIB)/clock_tree.tcl
+proc align_partition_taps {} {
+    set block [ord::get_db_block]
+    foreach corner {WC BC} {
+        set channel [open [file join $::env(PARTITION_VIEWS) run_reader_$corner.latency]]
+        set latency($corner) [string trim [read $channel]]
+        close $channel
+        set mean($corner) [mean_clock_arrival core_clk $corner]
+    }
+    set plans {}
+    foreach inst [$block getInsts] {
+        if {![string match u_run* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set stages {}
+        for {set index 0} {[$block findInst clock_tap_${name}_stage_$index] ne "NULL"} {incr index} {
+            lappend stages clock_tap_${name}_stage_$index
+        }
+        if {[llength $stages] == 0} continue
+        foreach corner {WC BC} {
+            set late($corner) [expr {[corner_arrival [list [get_pins $name/core_clk]] $corner] + $latency($corner) - $mean($corner)}]
+            set first [corner_arrival [list [get_pins [lindex $stages 0]/A]] $corner]
+            set last [corner_arrival [list [get_pins [lindex $stages end]/Y]] $corner]
+            set stage($corner) [expr {($last - $first) / [llength $stages]}]
+        }
+        set best [list [expr {max(abs($late(WC)), abs($late(BC))) - 5.0}] 0]
+        for {set count 1} {$count <= [llength $stages]} {incr count} {
+            set miss [expr {max(abs($late(WC) - $count * $stage(WC)), abs($late(BC) - $count * $stage(BC)))}]
+            if {$miss < [lindex $best 0]} {
+                set best [list $miss $count]
+            }
+        }
+        set count [lindex $best 1]
+        puts [format "eco: %s registers %+.1f ps (WC), %+.1f ps (BC) from the mean, stages of %.1f and %.1f ps, %d taken off" \
+            $name $late(WC) $late(BC) $stage(WC) $stage(BC) $count]
+        if {$count > 0} {
+            lappend plans {*}[lrange $stages end-[expr {$count - 1}] end]
+        }
+    }
+    foreach name $plans {
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    puts "eco: [llength $plans] clock stages taken off the partition taps"
+}
+
 # Repair setup by sizing only
 # On the routed top the r11 ECO crashed in its first setup pass with buffer
 # removal (signal 11 in Resizer::stitchTrees under UnbufferMove::doMove), and
@@ -88,20 +151,80 @@ proc shortcut_buffer_chains {} {
 # routes for net950).
 rename repair_design repair_design_plain
 proc repair_design {args} {
+    align_partition_taps
     for {set pass 0} {$pass < 3 && [shortcut_buffer_chains] > 0} {incr pass} {}
     repair_design_plain {*}$args
 }
 
+# Shorten the hold chains on paths that miss setup
+# The clock stage chains hold endpoints against setup on placement
+# parasitics. On the routed r12 top, 256 west fill inputs ended at -6.0 ps
+# of setup at SS behind those chains, with hold to spare at FF, and sizing
+# cannot mend a chain of BUFx2. A failing path gives up the chain buffers
+# that its endpoint's hold slack can spare: about 21 ps of setup at SS and
+# 9.7 ps of hold at FF each. Every figure is read before the first edit,
+# since an edit invalidates the timer's paths.
+proc trim_hold_chains {} {
+    set block [ord::get_db_block]
+    set plans {}
+    set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 2000 -endpoint_path_count 1]
+    set chained 0
+    foreach path $paths {
+        set chain {}
+        foreach point [get_property $path points] {
+            if {[regexp {^((eco_)?hold_chain_\d+)/A$} [get_full_name [get_property $point pin]] -> name]} {
+                lappend chain $name
+            }
+        }
+        if {[llength $chain] == 0} continue
+        incr chained
+        set setup [get_property $path slack]
+        set hold [get_property [get_property $path endpoint] slack_min]
+        set spare [expr {int(floor(($hold - $::env(ECO_HOLD_MARGIN)) / 9.7))}]
+        set need [expr {int(ceil(($::env(ECO_SETUP_MARGIN) - $setup) / 21.0))}]
+        set count [expr {min($spare, $need, [llength $chain])}]
+        if {$count > 0} {
+            lappend plans {*}[lrange $chain end-[expr {$count - 1}] end]
+        }
+    }
+    set removed 0
+    foreach name [lsort -unique $plans] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts "eco: $removed hold chain buffers taken off $chained of [llength $paths] paths under the setup margin"
+}
+
 # Chain the hold endpoints that repair leaves, with the setup margin kept
+# Hold repair keeps 10 ps more setup margin than setup repair does. The r12
+# ECO held 10 ps on its estimate, and the west fill inputs that it buffered
+# came out at -6.0 ps at SS on the extracted parasitics of the result.
 rename repair_timing repair_timing_plain
 source [file join [file dirname [info script]] hold_chains.tcl]
 proc repair_timing {args} {
+    set hold_setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 10.0}]
     if {[lsearch -exact $args -setup] >= 0} {
+        trim_hold_chains
         lappend args -skip_buffer_removal -skip_buffering
+    }
+    set index [lsearch -exact $args -setup_margin]
+    if {[lsearch -exact $args -hold] >= 0 && $index >= 0} {
+        lset args [expr {$index + 1}] $hold_setup_margin
     }
     repair_timing_plain {*}$args
     if {[lsearch -exact $args -hold] >= 0} {
-        delay_hold_endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) eco_hold_chain
+        delay_hold_endpoints $::env(ECO_HOLD_MARGIN) $hold_setup_margin eco_hold_chain
     }
 }
 
