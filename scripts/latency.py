@@ -185,15 +185,23 @@ def check(arguments, directory):
         if match:
             figures["output"] = tuple(int(value) for value in match.group(1, 2, 3))
     say("path     beats  lowest  highest  limit  result")
+    rows = ["path\tbeats\tlowest\thighest\tlimit\tresult"]
     for name, limit in [("run %d" % run, FILL_LIMIT) for run in range(RUNS)] + [("output", OUTPUT_LIMIT)]:
         if name not in figures:
             say("%-7s  no figure" % name)
+            rows.append("%s\t-\t-\t-\t%d\tno figure" % (name, limit))
             failures += 1
             continue
         beats, lowest, highest = figures[name]
         verdict = "PASS" if beats > 0 and highest <= limit else "FAIL"
         failures += verdict != "PASS"
         say("%-7s  %5d  %6d  %7d  %5d  %s" % (name, beats, lowest, highest, limit, verdict))
+        rows.append("%s\t%d\t%d\t%d\t%d\t%s" % (name, beats, lowest, highest, limit, verdict))
+
+    # Write the figures for the bus plan
+    with open(os.path.join(directory, "latency.tsv"), "w") as handle:
+        handle.write("# netlists: %s\n" % " ".join(netlists))
+        handle.write("\n".join(rows) + "\n")
     if "LATENCY BENCH PASS" not in output.splitlines():
         failures += 1
     return failures == 0
