@@ -108,7 +108,11 @@ Each partition clock pin then gets a tap buffer under its trunk node, and every 
 
 The insertion delay is set by the path to the station strips at the die's ends: 13 trunk stages, four feed stages down the strip and the station's own tree, about 740 ps at SS behind the clock pin, to which every other tap is delayed. Since only the trunk root is common to a station and the register at the mean from which the port delays count, the 5% derates cost about 2 x 5% of the insertion delay on every port path, some 75 ps at SS and 48 ps at FF. At the fill inputs this is paid with BUFx2 chains on the data path, which the 720 ps input delay leaves room for at SS.
 
-A clock gate's clock pin leads its registers by the depth of the tree below it, so its enable path has about 130 ps less than a register path. Where a gate's enable misses and the registers that it gates launch with slack to spare, the gate is delayed with its registers. The mid station's data gate takes its enable from the west station's ``beat_valid`` registers 540 um away and is delayed by about 100 ps at SS. The bound for that delay is read on the top with the partition's timing view, which left 166 ps at the fill pins, but flat timing of r12 found the path into ``u_run5`` 49.2 ps short, so the bound must come from the partition's port budget instead. Gates of registers on port paths are not delayed, since port registers must stay within 5% of the period of the mean.
+A clock gate's clock pin leads its registers by the depth of the tree below it, so its enable path has about 130 ps less than a register path. Where a gate's enable misses and the registers that it gates launch with slack to spare, the gate is delayed with its registers. The mid station's data gate takes its enable from the west station's ``beat_valid`` registers 540 um away. Where the gated registers launch into a partition, the delay is bounded by the partition's input budget (the pin reached within 75% of the period after the mean arrival), less 10% of the launch clock arrival and 5% of the data path for the derates of flat timing, and 40 ps for the loss from the placement estimate to the routed parasitics. In r12 the bound was read through the partition's timing view, the gate was delayed by 104 ps, and flat timing found the path into ``u_run5`` 49.2 ps short. The budget allows about 27 ps (one stage). Gates of registers on port paths are not delayed, since port registers must stay within 5% of the period of the mean.
+
+The six ``beat_valid`` registers of the west station decode ``fill_tid`` through one inverter and an AND5, so their hold paths from the ports are the shortest in the station. In r12 ``beat_valid[5]``, on the station's latest cluster, kept 18.4 ps of hold miss at FF with 47.9 ps of setup at SS. BUFx2 delay costs about 2.2 ps of SS setup for each ps of FF hold, while an earlier clock costs about 1.5, so each of these registers is moved to the cluster buffer within 20 um of it that arrives earliest, about 25 ps earlier at SS in r13. They stay well inside the port skew limit.
+
+The clock stage balances each partition tap on placement parasitics. After routing, the stage chains of the taps near the centre ran slower than estimated (37.7 ps a stage for ``u_run3`` against 29.3 ps), and in the r12 sign-off parasitics the partitions' registers stood 14 to 105 ps after the top's mean at SS. The top's ECO therefore measures each partition tap on the sign-off parasitics and takes off the stages, from the end of its chain, that bring the partition nearest the mean at SS and FF together, where that gains at least 5 ps. The hops that this moves are repaired in the same ECO.
 
 Inside ``run_reader`` the four SRAM clock pins leave the tree before it is built. Afterwards each gets a buffer at its pin, driven from a buffer at their centre, and that from a feed buffer hung on the ungated tree net that brings the SRAM clocks nearest 40 ps ahead of the mean arrival at the registers that drive the SRAM inputs. This meets the SRAMs' 50 ps hold with few buffers, and the read path gains the same time.
 

@@ -206,6 +206,53 @@ proc trim_hold_chains {} {
     puts "eco: $removed hold chain buffers taken off $chained of [llength $paths] paths under the setup margin"
 }
 
+# Delay hold paths at a branch where setup holds the endpoint short
+# An endpoint's worst hold path and its worst setup path can enter it through
+# different pins. In r13 the six beat_valid registers missed hold at FF by up
+# to 9.1 ps from fill_tvalid, with 15 ps of setup at SS from fill_tid, so no
+# chain fits at their D pins. Such a path gets its chain at the latest input
+# pin on it whose own setup slack allows the chain. Names and slacks are read
+# out before any pin is asked for its setup slack, and every slack before the
+# first edit, since the timer's paths do not outlive either.
+proc delay_hold_branches {hold_margin setup_margin prefix} {
+    set found {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        set names [lmap point [lrange [get_property $path points] 1 end] {get_full_name [get_property $point pin]}]
+        lappend found [get_property $path slack] $names
+    }
+    set plans [dict create]
+    foreach {slack names} $found {
+        set need [expr {int(ceil(($hold_margin - $slack) / 9.7))}]
+        foreach name [lreverse $names] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+            set room [expr {int(floor(([get_property $pin slack_max] - $setup_margin) / 21.0))}]
+            if {$room >= $need} {
+                if {![dict exists $plans $name] || [dict get $plans $name] < $need} {
+                    dict set plans $name $need
+                }
+                break
+            }
+        }
+    }
+    set added 0
+    dict for {name count} $plans {
+        set pin [get_pins $name]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] placed x y
+        if {!$placed} {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            set buffer ${prefix}_$added
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+                -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_out
+            incr added
+        }
+    }
+    puts "eco: $added buffers at [dict size $plans] branch pins of [expr {[llength $found] / 2}] hold paths"
+    return $added
+}
+
 # Chain the hold endpoints that repair leaves, with the setup margin kept
 # Hold repair keeps 10 ps more setup margin than setup repair does. The r12
 # ECO held 10 ps on its estimate, and the west fill inputs that it buffered
@@ -225,6 +272,9 @@ proc repair_timing {args} {
     repair_timing_plain {*}$args
     if {[lsearch -exact $args -hold] >= 0} {
         delay_hold_endpoints $::env(ECO_HOLD_MARGIN) $hold_setup_margin eco_hold_chain
+        for {set pass 0} {$pass < 3} {incr pass} {
+            if {[delay_hold_branches $::env(ECO_HOLD_MARGIN) $hold_setup_margin eco_hold_branch_$pass] == 0} break
+        }
     }
 }
 
