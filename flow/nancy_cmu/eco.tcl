@@ -219,7 +219,8 @@ proc trim_hold_chains {} {
 # 3 ps of setup. On the r13 routed top, beat_valid[1] had -1.75 ps of hold at
 # FF from fill_tid[1] against +25 ps of setup at SS, and -8.85 ps from
 # fill_tvalid against +59 ps: one and two BUFx2 at the AND5's pins close both,
-# which the full margins do not allow.
+# which the full margins do not allow. A pass serves the worst path of each
+# endpoint, and each AND5 has five, so the last pass may run six times.
 proc delay_hold_branches {hold_margin setup_margin prefix} {
     set found {}
     foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
@@ -281,7 +282,7 @@ proc repair_timing {args} {
         for {set pass 0} {$pass < 3} {incr pass} {
             if {[delay_hold_branches $::env(ECO_HOLD_MARGIN) $hold_setup_margin eco_hold_branch_$pass] == 0} break
         }
-        for {set pass 0} {$pass < 3} {incr pass} {
+        for {set pass 0} {$pass < 6} {incr pass} {
             if {[delay_hold_branches 2.0 3.0 eco_hold_last_$pass] == 0} break
         }
     }
