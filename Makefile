@@ -318,8 +318,8 @@ checks:
 	FLAT_TIMING_OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh $(CHECKS)/flat_timing_inputs
 
 # Write the bus plan from the top's hand-off database, the flat timing and
-# the latencies of the netlist simulation
+# the latencies of the netlist simulation (RUN names the run in its header)
 .PHONY: bus-plan
 bus-plan:
 	BUS_PLAN_ODB=$(NANCY_CMU_FINAL)/6_final.odb BUS_PLAN_FLAT=$(CHECKS)/flat_timing BUS_PLAN_LATENCY=$(CHECKS)/latency/latency.tsv \
-		BUS_PLAN_OUT=doc/bus_plan.rst openroad -no_init -exit scripts/bus_plan.tcl
+		BUS_PLAN_OUT=doc/bus_plan.rst BUS_PLAN_RUN=$(RUN) openroad -no_init -exit scripts/bus_plan.tcl

@@ -254,6 +254,36 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 0
      - 0 router markers
      - 194,937
+   * - r13
+     - ``fe6a66f``
+     - nancy_cmu
+     - global route (stopped: the fill valid registers hung on a long leaf net, 100 ps of clock slew)
+     - not measured
+     - not measured
+     - -38.6 (placement estimate, FF)
+     - not routed
+     - not routed
+     - 194,937
+   * - r13
+     - ``8ef1210``
+     - nancy_cmu
+     - routed, sign-off ``--only`` timing, clocks, electrical, routing, placement (before its ECO)
+     - -21.6 (sign-off, 4 endpoints)
+     - -58.5
+     - -38.9 (sign-off, FF, 341 endpoints)
+     - 0
+     - 0 router markers
+     - 194,937
+   * - r13
+     - ``5f5ff04``
+     - nancy_cmu
+     - ECO, sign-off ``--record``
+     - -2.6 (sign-off, 2 endpoints)
+     - -5.1
+     - -1.8 (sign-off, FF, 1 endpoint)
+     - 0
+     - 503 router markers, 1 short in sign-off's routing check
+     - 194,937
 
 Records
 -------
@@ -271,3 +301,4 @@ Records
 * `r10: top grid and taps, partition pins above the SRAM group <r10_grid_pins_and_clocks.rst>`_
 * `r11: new outline, both levels rebuilt, the partition's ECO <r11_closure.rst>`_
 * `r12: the top's clock rebuilt to track the mean at both corners <r12_top_clock.rst>`_
+* `r13: the top rebuilt from its clock stage for the r12 misses <r13_top_closure.rst>`_
