@@ -131,3 +131,49 @@ Whole-die DRC
 -------------
 
 The sign-off's DRC check runs the flow's KLayout deck on a sample of the die's 10 um windows (a fifth of them on a die this size). A run of that deck over the whole of the partition's GDS was tried again, flat and in 20 um tiles on three threads (``tiles(20.um)`` in place of ``deep``, in a copy under the build folder), and was stopped after 68 minutes without a result. The deep mode of r12 had run out at 33 GB. No whole-die run exists for either level.
+
+Sign-off of the top's ECO database
+----------------------------------
+
+``signoff run signoff/nancy_cmu_eco.toml --record -j 10`` (41 minutes, most of it the DRC sample) ended ``SIGNOFF FAIL``, 26 checks passed::
+
+    FAIL  frozen       5 of 6 items passed     clock_tree: 13 changes (the tap stages the ECO took off)
+    FAIL  electrical   9 of 13 items passed    slew 0.347 ns at SS on 5 pins (place15762/Y, place15533/Y)
+    FAIL  slack        33 of 36 items passed   setup -2.6 ps at SS (2 endpoints), hold -1.8 ps at FF (1 endpoint)
+    FAIL  routing      5 of 6 items passed     rules/Short/M6: inner_entry[1212] and inst:u_run2 at 503.418 153.232 um
+    PASS  drc          3 of 3 items passed     the deck ran on 400 of the die's 1998 windows
+    PASS  lvs, ir, power, gatesim, mutants, equiv, clocks, corners, placement, structure, crossings, grid, levels, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, nancy_cmu ECO database
+     - r12
+     - r13
+   * - setup at SS
+     - -174.3 ps (44 endpoints)
+     - -2.6 ps (2 endpoints)
+   * - hold at FF
+     - -18.4 ps (12 endpoints)
+     - -1.8 ps (1 endpoint)
+   * - slew at SS
+     - 1.326 ns on 575 pins
+     - 0.347 ns on 5 pins
+   * - routing check
+     - passed
+     - 1 short (M6, at ``u_run2``)
+   * - static IR drop, worst node
+     - 1.84%
+     - 1.84% (12.9 mV)
+   * - power at TT, workload activity
+     - 149.2 mW
+     - 148.7 mW
+
+The routing check holds the non-default clock rules to the LEF's spacing, so most of the router's 503 markers, which are held to the wider rule, do not show in it, nor in the DRC sample. ``frozen`` failed on the clock tap cells that the ECO changes by design; ``signoff/nancy_cmu_eco.toml`` now lists them under ``[frozen] except`` with the reason, which this run did not yet read.
+
+What failed or was not run
+--------------------------
+
+* The ECO's detailed routing did not converge (above). A second routing pass by hand on its result reached 173 markers and stopped on the same DRT-1231; it is not part of the flow, and the database signed off is the ECO's own.
+* The fill valid decode keeps -2.6 ps of setup and -1.8 ps of hold, and five pins keep their slew.
+* ``make handoff``, the partition's checks (its database did not change since r11) and the release run of ``make signoff`` were not run.

@@ -12,7 +12,7 @@ The design is **not signed off**. Both levels are scanned, clocked, routed and s
 |---|---|---|---|
 | core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11). nancy_cmu routed, before its ECO: -21.6 ps (east station slot gates, mended in the ECO). nancy_cmu ECO database: -2.6 ps, 2 endpoints (`fill_tid[0]` into `u_fill_west_station.beat_valid[0]`) | r11, r13 |
 | hold at SS and FF | met | run_reader ECO database, sign-off: +9.5 ps at the worst corner (r11). nancy_cmu ECO database: -1.8 ps at FF on 1 endpoint (`fill_tid[1]` into `beat_valid[4]`), met at SS and TT | r11, r13 |
-| sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 29 checks passed, r11). nancy_cmu: @@VERDICT@@ | r11, r13 |
+| sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 29 checks passed, r11). nancy_cmu: SIGNOFF FAIL on its ECO database, 26 checks passed; failed: slack, electrical, routing (one short) and frozen (the 13 clock tap cells that the ECO changes, listed since) (`signoff/nancy_cmu_eco.toml --record`, r13) | r11, r13 |
 | port skew at port registers | 55.6 ps | run_reader 22.2 ps (r11). nancy_cmu 28.7 ps at SS, 18.5 ps at FF (r13) | r11, r13 |
 | clock slew | 60 ps at TT | run_reader 50.2 ps (r11). nancy_cmu 50.7 ps (r13) | r11, r13 |
 | sustained rate | at least 0.85 input entries a cycle | 0.989 at `ENTRY_BUFFER_DEPTH` = 2 | bench `+test=workload`, commit `9fe8f57` |
@@ -24,8 +24,8 @@ The design is **not signed off**. Both levels are scanned, clocked, routed and s
 | partition cells | about 23,000 | 33,555 synthesized at depth 2, the accepted depth nearest the estimate; 37,748 placed after scan, clock tree, hold repair and ECO | r11 |
 | top cells | about 15,000 | 41,495 synthesized, 56,705 placed with scan, 62,506 after the clock tree with 207 hold buffers; 51,757 routed, taps and fill aside | r08, r09 |
 | SLVT share | at most 32% of cells | 0% (LVT only) in both levels and in the whole design, on the r11 partition and r13 top ECO databases | `scripts/vt_mix.tcl`, r13 |
-| static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu ECO database: @@IR@@ | r11, r13 |
-| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu ECO database: @@DRC@@. The kit has no antenna rules | r11, r13 |
+| static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu ECO database: 1.84% (12.9 mV) at the worst node, fed at the 110 bump points of the sign-off configuration (r13) | r11, r13 |
+| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu ECO database: DRC passes on the 400 of 1,998 windows that the sign-off samples, LVS passes, and the routing check counts one short on M6 (the router itself ended at 503 markers) (r13). The kit has no antenna rules | r11, r13 |
 | scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11); 8 x 4,929 to 4,931 and 1 x 498 flops, shift passes on the top's r13 ECO netlist with the partition's. The four-state reset simulation passes on the same netlists | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, r11, r13 |
 | flat timing across both levels | met at SS and FF | setup -3.2 ps at SS (2 endpoints, the same `fill_tid` decode); hold -0.8 ps at FF (3 endpoints: `u_run2` into the status counters and into the root buffer, `beat_valid[4]`); shift mode at SS passes | `scripts/flat_timing.sh`, r13 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
