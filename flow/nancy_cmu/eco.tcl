@@ -144,6 +144,131 @@ proc align_partition_taps {} {
     puts "eco: [llength $plans] clock stages taken off the partition taps"
 }
 
+# Mend the slew that repair_design leaves on the sign-off parasitics
+# On the r13 sign-off five BUFx3 on the mid station's corridor runs
+# (place15762 and four more) reached 0.347 ns at SS, and the far loads of a
+# BUFx24 with 100 loads in the east station 0.321 ns at FF, against 0.32 ns.
+# repair_design passed both on its own wire estimates. A driver that has a
+# larger size in its family takes the largest up to x6. A driver already
+# at its largest keeps its nearer half of the loads and hands the farther
+# half to a BUFx12f at their centre.
+proc slew_violations {} {
+    set pins {}
+    foreach corner {WC BC} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -corner $corner
+        set text [sta::redirect_string_end]
+        foreach line [split $text \n] {
+            if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> pin slack]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc repair_slew_pins {} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach name [slew_violations] {
+        set iterm [find_iterm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: no pin $name among the slew violations"
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] [[$iterm getNet] getName]
+        }
+    }
+    set sized 0
+    set split 0
+    dict for {name net_name} $drivers {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        regexp {x(\d+)} $master -> drive
+        set larger ""
+        foreach other [size_family $master] {
+            regexp {x(\d+)} $other -> size
+            if {$size > $drive} {
+                set larger $other
+                set drive $size
+            }
+        }
+        if {$larger ne ""} {
+            replace_cell [get_cells $name] $larger
+            puts "eco: $name from $master to $larger for slew"
+            incr sized
+            continue
+        }
+        set net [$block findNet $net_name]
+        lassign [$inst getLocation] x y
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm $load_x $load_y]
+        }
+        set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach load $far {
+            lassign $load distance iterm load_x load_y
+            incr sum_x $load_x
+            incr sum_y $load_y
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set buffer eco_slew_split_$split
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+            -location [list [microns [expr {$sum_x / [llength $far]}]] [microns [expr {$sum_y / [llength $far]}]]] \
+            -buffer_name $buffer -net_name ${buffer}_out
+        puts "eco: [llength $far] of [llength $loads] loads of $net_name behind $buffer for slew"
+        incr split
+    }
+    puts "eco: $sized drivers sized up and $split nets split for slew"
+}
+
+# Clock the fill valid registers from ahead of their cluster buffer
+# The six beat_valid registers decode fill_tid and fill_tvalid, so they are
+# the fill port's first registers. On the r13 sign-off their window between
+# hold at FF and setup at SS was about 2 ps, after three attempts with delay
+# on the decode. A clock stage scales less between the corners than the BUFx2
+# hold delays on the decode (1.65 against 2.16 from SS to FF), so taking one
+# stage off their clock, and giving back the hold delays that this frees,
+# opens the window by about 9 ps. The stage is skipped only where the
+# registers stay within 35 ps of the mean at both corners, against the port
+# skew limit of 55.5 ps. Every arrival is read before the first edit.
+proc advance_decode_clock {} {
+    foreach corner {WC BC} {
+        set mean($corner) [mean_clock_arrival core_clk $corner]
+    }
+    set plans {}
+    foreach pin [get_pins -of_objects [get_cells u_fill_west_station.beat_valid*] -filter "name == CLK"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set input [[[$driver getInst] findITerm A] getNet]
+        set source [$input getFirstOutput]
+        if {$source eq "NULL"} continue
+        set source_pin [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+        set early {}
+        foreach corner {WC BC} {
+            lappend early [expr {$mean($corner) - [corner_arrival [list $source_pin] $corner]}]
+        }
+        set name [get_full_name $pin]
+        if {[tcl::mathfunc::max {*}$early] > 35.0} {
+            puts [format "eco: %s stays, its clock source is %.1f ps (WC) and %.1f ps (BC) ahead of the mean" $name {*}$early]
+            continue
+        }
+        puts [format "eco: %s moves to %s, %.1f ps (WC) and %.1f ps (BC) ahead of the mean" $name [$input getName] {*}$early]
+        lappend plans $iterm $input
+    }
+    foreach {iterm net} $plans {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "eco: [expr {[llength $plans] / 2}] fill valid registers clocked one stage earlier"
+}
+
 # Repair setup by sizing only
 # On the routed top the r11 ECO crashed in its first setup pass with buffer
 # removal (signal 11 in Resizer::stitchTrees under UnbufferMove::doMove), and
@@ -152,8 +277,10 @@ proc align_partition_taps {} {
 rename repair_design repair_design_plain
 proc repair_design {args} {
     align_partition_taps
+    advance_decode_clock
     for {set pass 0} {$pass < 3 && [shortcut_buffer_chains] > 0} {incr pass} {}
     repair_design_plain {*}$args
+    repair_slew_pins
 }
 
 # Shorten the hold chains on paths that miss setup
@@ -162,48 +289,54 @@ proc repair_design {args} {
 # of setup at SS behind those chains, with hold to spare at FF, and sizing
 # cannot mend a chain of BUFx2. A failing path gives up the chain buffers
 # that its endpoint's hold slack can spare: about 21 ps of setup at SS and
-# 9.7 ps of hold at FF each. Every figure is read before the first edit,
-# since an edit invalidates the timer's paths.
-proc trim_hold_chains {} {
+# 9.7 ps of hold at FF each. The flow's own BUFx2 hold buffers (holdN)
+# count as well, since the fill valid decode carries up to seven of them.
+# The paths are read out before the first edit, since an edit invalidates
+# the timer's paths, and each endpoint's slacks just before its own edits,
+# since a chain buffer can be shared by several endpoints.
+proc trim_hold_chains {hold_margin setup_margin} {
     set block [ord::get_db_block]
-    set plans {}
-    set paths [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 2000 -endpoint_path_count 1]
-    set chained 0
-    foreach path $paths {
+    set found {}
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
         set chain {}
         foreach point [get_property $path points] {
-            if {[regexp {^((eco_)?hold_chain_\d+)/A$} [get_full_name [get_property $point pin]] -> name]} {
+            if {[regexp {^((eco_)?hold_chain_\d+|hold\d+)/A$} [get_full_name [get_property $point pin]] -> name]} {
                 lappend chain $name
             }
         }
+        lappend found [get_full_name [get_property $path endpoint]] $chain
+    }
+    set chained 0
+    set removed 0
+    foreach {endpoint chain} $found {
+        set chain [lmap name $chain {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} continue
+            set name
+        }]
         if {[llength $chain] == 0} continue
         incr chained
-        set setup [get_property $path slack]
-        set hold [get_property [get_property $path endpoint] slack_min]
-        set spare [expr {int(floor(($hold - $::env(ECO_HOLD_MARGIN)) / 9.7))}]
-        set need [expr {int(ceil(($::env(ECO_SETUP_MARGIN) - $setup) / 21.0))}]
+        set pin [get_pins $endpoint]
+        set spare [expr {int(floor(([get_property $pin slack_min] - $hold_margin) / 9.7))}]
+        set need [expr {int(ceil(($setup_margin - [get_property $pin slack_max]) / 21.0))}]
         set count [expr {min($spare, $need, [llength $chain])}]
-        if {$count > 0} {
-            lappend plans {*}[lrange $chain end-[expr {$count - 1}] end]
-        }
-    }
-    set removed 0
-    foreach name [lsort -unique $plans] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $input
+        if {$count <= 0} continue
+        foreach name [lrange $chain end-[expr {$count - 1}] end] {
+            set inst [$block findInst $name]
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
             }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
         }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
     }
-    puts "eco: $removed hold chain buffers taken off $chained of [llength $paths] paths under the setup margin"
+    puts "eco: $removed hold chain buffers taken off $chained of [expr {[llength $found] / 2}] paths under the setup margin"
 }
 
 # Delay hold paths at a branch where setup holds the endpoint short
@@ -260,16 +393,103 @@ proc delay_hold_branches {hold_margin setup_margin prefix} {
     return $added
 }
 
+# Size the fill valid decode between hold at FF and setup at SS
+# BUFx2 steps of 9.7 ps at FF and 21 ps at SS are coarser than the decode's
+# window, so its cells are sized last, one swap at a time within their own
+# family, keeping each swap that raises the worst of setup above 3 ps and
+# hold above 2 ps over every register that the fill valid and ID ports reach,
+# until that worst margin reaches 4 ps for what routing may still shift.
+proc decode_endpoints {} {
+    set names {}
+    foreach delay {max min} {
+        foreach path [find_timing_paths -from [get_ports {fill_tvalid fill_tid*}] -path_delay $delay -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend names [get_full_name [get_property $path endpoint]]
+        }
+    }
+    return [get_pins [lsort -unique $names]]
+}
+proc decode_margin {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set worst [expr {min($worst, [get_property $pin slack_max] - 3.0, [get_property $pin slack_min] - 2.0)}]
+    }
+    return $worst
+}
+proc size_family {master} {
+    if {![regexp {^([A-Z0-9]+)x(\d+)f?_(ASAP7_75t_\w+)$} $master -> stem drive corner]} {
+        return {}
+    }
+    set sizes {}
+    foreach cell [get_lib_cells */${stem}x*_$corner] {
+        set name [get_name $cell]
+        if {[regexp "^${stem}x(\\d+)f?_$corner\$" $name -> size] && $size <= 6 && ![get_property $cell dont_use]} {
+            lappend sizes $name
+        }
+    }
+    return [lsort -unique $sizes]
+}
+proc balance_decode {} {
+    set pins [decode_endpoints]
+    set cells {}
+    set queue [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential] || [$inst getName] in $cells} continue
+        lappend cells [$inst getName]
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                lappend queue $input
+            }
+        }
+    }
+    set margin [decode_margin $pins]
+    puts [format "eco: fill valid decode, %d registers, %d cells, worst margin %.1f ps" [llength $pins] [llength $cells] $margin]
+    set swaps 0
+    for {set round 0} {$round < 20 && $margin < 4.0} {incr round} {
+        set best [list $margin {} {}]
+        foreach name $cells {
+            set cell [get_cells $name]
+            set master [get_property $cell ref_name]
+            foreach other [size_family $master] {
+                if {$other eq $master} continue
+                replace_cell $cell $other
+                set trial [decode_margin $pins]
+                if {$trial > [lindex $best 0] + 0.05} {
+                    set best [list $trial $name $other]
+                }
+                replace_cell $cell $master
+            }
+        }
+        lassign $best trial name other
+        if {$name eq ""} break
+        puts [format "eco: %s to %s, worst margin %.1f ps" $name $other $trial]
+        replace_cell [get_cells $name] $other
+        set margin $trial
+        incr swaps
+    }
+    puts [format "eco: %d swaps on the fill valid decode, worst margin %.1f ps" $swaps $margin]
+}
+
 # Chain the hold endpoints that repair leaves, with the setup margin kept
 # Hold repair keeps 10 ps more setup margin than setup repair does. The r12
 # ECO held 10 ps on its estimate, and the west fill inputs that it buffered
 # came out at -6.0 ps at SS on the extracted parasitics of the result.
+#
+# Chains are trimmed twice ahead of setup repair. The second pass leaves 2 ps
+# of hold for 3 ps of setup, the margins of the last hold pass, because the
+# fill valid decode has no room for the full ones once its clock is advanced.
 rename repair_timing repair_timing_plain
 source [file join [file dirname [info script]] hold_chains.tcl]
 proc repair_timing {args} {
     set hold_setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 10.0}]
     if {[lsearch -exact $args -setup] >= 0} {
-        trim_hold_chains
+        trim_hold_chains $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
+        trim_hold_chains 2.0 3.0
         lappend args -skip_buffer_removal -skip_buffering
     }
     set index [lsearch -exact $args -setup_margin]
@@ -285,6 +505,7 @@ proc repair_timing {args} {
         for {set pass 0} {$pass < 6} {incr pass} {
             if {[delay_hold_branches 2.0 3.0 eco_hold_last_$pass] == 0} break
         }
+        balance_decode
     }
 }
 
@@ -308,48 +529,96 @@ proc insert_buffer {args} {
     insert_buffer_plain {*}$args
 }
 
-# Route again the nets at pins that lose their access points
+# Route again the nets at pins that lose their access points, or at markers
 # The r11 ECO stopped in its third routing round with DRT-1231 on two scan
-# pins of untouched nets (u_block_builder/packer/last_key[79] SI). The nets
-# at such pins lose their wires and the router starts again, at most three
-# times.
-rename detailed_route detailed_route_once
-proc detailed_route {args} {
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set log $::env(LOG_DIR)/6_eco_route_$attempt.log
-        if {![catch {tee -file $log "detailed_route_once $args"} message]} {
-            return
+# pins of untouched nets (u_block_builder/packer/last_key[79] SI), and the
+# r13 ECO on u_block_builder/packer/out_data[164] SE. The nets at such pins
+# lose their wires and the router starts again. The r13 retry then stood at
+# 503 markers from its fifth round to its tenth, most of them at the top
+# logic's gated clock nets, while a fresh start of the router on that result
+# went on to 173. So a run that ends with markers starts again once more with
+# the nets at its markers unrouted, as long as the count falls, and at most
+# four runs are made.
+proc destroy_wires {names} {
+    set block [ord::get_db_block]
+    set nets 0
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
         }
-        set channel [open $log]
-        set text [read $channel]
-        close $channel
-        set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
-        set nets 0
-        foreach {match pin} $pins {
-            set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
-            if {$iterm eq "NULL"} {
-                set iterm [[ord::get_db_block] findITerm $pin]
-            }
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "eco: no pin $pin after $message"
-            }
-            set net [$iterm getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+        if {$net eq "NULL"} {
+            error "eco: no net $name to route again"
+        }
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
             incr nets
         }
-        if {$nets == 0} {
-            error $message
-        }
-        puts "eco: routing attempt $attempt stopped on pins without access points, $nets nets to route again"
     }
-    error "eco: detailed routing stopped three times"
+    return $nets
+}
+rename detailed_route detailed_route_once
+proc detailed_route {args} {
+    set block [ord::get_db_block]
+    set markers -1
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set log $::env(LOG_DIR)/6_eco_route_$attempt.log
+        if {[catch {tee -file $log "detailed_route_once $args"} message]} {
+            set channel [open $log]
+            set text [read $channel]
+            close $channel
+            set names {}
+            foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+                set iterm [$block findITerm [string map {\\ {}} $pin]]
+                if {$iterm eq "NULL"} {
+                    set iterm [$block findITerm $pin]
+                }
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    error "eco: no pin $pin after $message"
+                }
+                lappend names [[$iterm getNet] getName]
+            }
+            if {[llength $names] == 0} {
+                error $message
+            }
+            puts "eco: routing run $attempt stopped on pins without access points, [destroy_wires $names] nets to route again"
+            continue
+        }
+        set channel [open $::env(ECO_DRC_REPORT)]
+        set text [read $channel]
+        close $channel
+        set count [llength [regexp -all -inline {violation type:} $text]]
+        if {$count == 0} {
+            puts "eco: routing run $attempt ended clean"
+            return
+        }
+        if {$markers >= 0 && $count >= $markers} {
+            puts "eco: routing run $attempt ended at $count markers, no fewer than the run before"
+            return
+        }
+        set markers $count
+        set names {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            if {$name ni {VDD VSS}} {
+                lappend names $name
+            }
+        }
+        puts "eco: routing run $attempt ended at $count markers, [destroy_wires $names] nets at them to route again"
+    }
+    puts "eco: detailed routing ended after four runs"
 }
 
 # Repair the routed database in one round
 # The flow SDC leaves scan_en free, so the shift paths get their hold repair.
 read_db $::env(ECO_ODB)
+
+# Read the sign-off parasitics ahead of the SDC
+# The SDC counts the port delays from the register nearest the mean clock
+# arrival. Read with no parasitics, it took a register other than sign-off's,
+# and the r13 ECO read the fill valid decode 5.4 ps better at SS than sign-off
+# did. With the parasitics read first, the two agree to 0.3 ps.
+read_spef -corner WC $::env(ECO_SPEF_SLOW)
+read_spef -corner BC $::env(ECO_SPEF_FAST)
 
 # Route again the signal nets that the flow's router took onto M8
 set block [ord::get_db_block]
