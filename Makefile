@@ -299,7 +299,19 @@ signoff-run_reader_eco: signoff-run_reader
 
 signoff-nancy_cmu_eco: signoff-nancy_cmu
 	$(MAKE) --no-print-directory nancy_cmu-eco
+	$(MAKE) --no-print-directory nancy_cmu-eco-decode
 	signoff run signoff/nancy_cmu_eco.toml
+
+# Balance the top's fill valid decode on the sign-off extraction of its
+# routed ECO database, and route the nets that this touches
+.PHONY: nancy_cmu-eco-decode
+nancy_cmu-eco-decode:
+	signoff run signoff/nancy_cmu_eco.toml --only parasitics --out $(BUILD)/signoff/nancy_cmu_eco_extracted
+	$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/nancy_cmu/eco_decode.tcl RUN_LOG_NAME_STEM=6_eco_decode \
+		ECO_OUT_ODB=$(BUILD)/nancy_cmu/eco/results/6_1_fill.odb ECO_DRC_REPORT=$(BUILD)/nancy_cmu/eco/reports/eco_drc.rpt \
+		ECO_SPEF_SLOW=$(BUILD)/signoff/nancy_cmu_eco_extracted/parasitics/SS.spef \
+		ECO_SPEF_FAST=$(BUILD)/signoff/nancy_cmu_eco_extracted/parasitics/FF.spef
+	$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) do-6_report do-gds
 
 # Utilization, Vt mix, scan shift, four-state reset, latencies, flat timing
 checks:
