@@ -284,6 +284,16 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 0
      - 503 router markers, 1 short in sign-off's routing check
      - 194,937
+   * - r14
+     - ``7a97ed1``
+     - nancy_cmu
+     - ECO and its route stage, sign-off ``--record``
+     - +10.6 (sign-off)
+     - 0
+     - -2.2 (sign-off, FF, 5 endpoints)
+     - 0
+     - 0 router markers, routing check clean
+     - 194,937
 
 Records
 -------
@@ -302,3 +312,4 @@ Records
 * `r11: new outline, both levels rebuilt, the partition's ECO <r11_closure.rst>`_
 * `r12: the top's clock rebuilt to track the mean at both corners <r12_top_clock.rst>`_
 * `r13: the top rebuilt from its clock stage for the r12 misses <r13_top_closure.rst>`_
+* `r14: the top's ECO, its routing and the fill valid decode <r14_top_eco.rst>`_

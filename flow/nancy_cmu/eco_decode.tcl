@@ -69,6 +69,7 @@ report_worst_slack -min
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {[dict exists $cells $name] && [list [[$inst getMaster] getName] [$inst getLocation]] eq [dict get $cells $name]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
