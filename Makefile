@@ -175,10 +175,10 @@ $(BUILD)/run_reader/eco/results/run_reader.lef: $(BUILD)/run_reader/keys/eco-abs
 .PHONY: nancy_cmu-eco-abstract
 nancy_cmu-eco-abstract: $(BUILD)/nancy_cmu/eco/results/nancy_cmu.lef
 
-$(BUILD)/nancy_cmu/keys/eco-abstract: $(BUILD)/nancy_cmu/keys/eco FORCE
-	$(call write_key,$(call abstract_inputs,nancy_cmu),$(BUILD)/nancy_cmu/keys/eco)
+$(BUILD)/nancy_cmu/keys/eco-abstract: $(BUILD)/nancy_cmu/keys/eco-decode FORCE
+	$(call write_key,$(call abstract_inputs,nancy_cmu),$(BUILD)/nancy_cmu/keys/eco-decode)
 
-$(BUILD)/nancy_cmu/eco/results/nancy_cmu.lef: $(BUILD)/nancy_cmu/keys/eco-abstract | $(BUILD)/nancy_cmu/eco/results/6_final.gds
+$(BUILD)/nancy_cmu/eco/results/nancy_cmu.lef: $(BUILD)/nancy_cmu/keys/eco-abstract | $(BUILD)/nancy_cmu/eco/decode.done
 	@for corner in $(ABSTRACT_CORNERS); do \
 		echo "nancy_cmu-eco-abstract: corner $$corner"; \
 		$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
@@ -286,11 +286,14 @@ NANCY_CMU_FINAL := $(BUILD)/nancy_cmu/eco/results
 signoff: signoff-run_reader_eco signoff-nancy_cmu_eco
 	$(MAKE) --no-print-directory checks
 
+# Extract each routed level as sign-off does, for its ECO
+# The routed databases before the ECOs are not hand-off databases, so only
+# their parasitics are taken.
 signoff-run_reader: run_reader-final
-	signoff run signoff/run_reader.toml
+	signoff run signoff/run_reader.toml --only parasitics --out $(BUILD)/signoff/run_reader
 
 signoff-nancy_cmu: nancy_cmu-final signoff-run_reader
-	signoff run signoff/nancy_cmu.toml
+	signoff run signoff/nancy_cmu.toml --only parasitics --out $(BUILD)/signoff/nancy_cmu
 
 # Each ECO starts from its level's sign-off parasitics
 signoff-run_reader_eco: signoff-run_reader
@@ -304,14 +307,27 @@ signoff-nancy_cmu_eco: signoff-nancy_cmu
 
 # Balance the top's fill valid decode on the sign-off extraction of its
 # routed ECO database, and route the nets that this touches
+# The stage edits the ECO's database in place, so it runs once for each ECO
+# database and set of its own scripts.
+decode_inputs = flow/nancy_cmu/eco_decode.tcl flow/nancy_cmu/decode_balance.tcl flow/nancy_cmu/eco_route.tcl
+
 .PHONY: nancy_cmu-eco-decode
-nancy_cmu-eco-decode:
+nancy_cmu-eco-decode: $(BUILD)/nancy_cmu/eco/decode.done
+
+$(BUILD)/nancy_cmu/keys/eco-decode: $(BUILD)/nancy_cmu/keys/eco FORCE
+	$(call write_key,$(decode_inputs),$(BUILD)/nancy_cmu/keys/eco)
+
+$(BUILD)/nancy_cmu/eco/decode.done: $(BUILD)/nancy_cmu/keys/eco-decode | $(BUILD)/nancy_cmu/eco/results/6_final.gds
 	signoff run signoff/nancy_cmu_eco.toml --only parasitics --out $(BUILD)/signoff/nancy_cmu_eco_extracted
 	$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/nancy_cmu/eco_decode.tcl RUN_LOG_NAME_STEM=6_eco_decode \
 		ECO_OUT_ODB=$(BUILD)/nancy_cmu/eco/results/6_1_fill.odb ECO_DRC_REPORT=$(BUILD)/nancy_cmu/eco/reports/eco_drc.rpt \
 		ECO_SPEF_SLOW=$(BUILD)/signoff/nancy_cmu_eco_extracted/parasitics/SS.spef \
 		ECO_SPEF_FAST=$(BUILD)/signoff/nancy_cmu_eco_extracted/parasitics/FF.spef
+	$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/nancy_cmu/eco_route.tcl \
+		RUN_LOG_NAME_STEM=6_eco_decode_route ECO_OUT_ODB=$(BUILD)/nancy_cmu/eco/results/6_1_fill.odb \
+		ECO_DRC_REPORT=$(BUILD)/nancy_cmu/eco/reports/eco_drc.rpt
 	$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) do-6_report do-gds
+	touch $@
 
 # Utilization, Vt mix, scan shift, four-state reset, latencies, flat timing
 checks:

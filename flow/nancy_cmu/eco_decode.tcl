@@ -48,6 +48,27 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 balance_decode
 
+# Delay the u_run2 hop into the root buffer
+# The partition's fast view puts u_run2's inner_entry outputs about 9 ps later
+# than the flat extraction does (r14: 188.8 ps from its clock pin against
+# 182 ps flat at in_entry[246]), so the top's ECO saw +7.9 ps of hold where
+# flat timing reads -1.1 ps. Every hop endpoint under 14 ps of hold at the top
+# gets BUFx2 steps at its D pin, where it has over 700 ps of setup.
+set hop_buffers 0
+foreach {name slack} [concat {*}[lmap pin [get_pins u_root_west_buffer/in_*/D] {list [get_full_name $pin] [get_property $pin slack_min]}]] {
+    set count [expr {int(ceil((14.0 - $slack) / 9.7))}]
+    set pin [get_pins $name]
+    if {$count <= 0 || [get_property $pin slack_max] - 21.0 * $count < 3.0} continue
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set buffer eco_hop_hold_$hop_buffers
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+            -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_out
+        incr hop_buffers
+    }
+}
+puts "eco decode: $hop_buffers buffers on the u_run2 hop into the root"
+
 # Legalize the resized and new cells
 set changed {}
 dict for {name placed} $cells {
@@ -94,7 +115,40 @@ puts "eco decode: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 20 -verbose 1
+
+# Route, and again without the nets at pins that lost their access points
+# The router computes access points only for the cells on the nets that it
+# routes, and a later round that rips up a neighbouring net can reach one
+# without them. In r15 the first run stopped so in its third round on the
+# scan enable pin of u_block_builder/packer/out_data[164], as in r13 and r14.
+set routed 0
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set log $::env(LOG_DIR)/6_eco_decode_route_$attempt.log
+    if {![catch {tee -file $log "detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 20 -verbose 1"} message]} {
+        set routed 1
+        break
+    }
+    set channel [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {[llength $pins] == 0} {
+        error $message
+    }
+    foreach {match pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco decode: routing run $attempt stopped at $pin, [$net getName] to route again"
+    }
+}
+if {!$routed} {
+    error "eco decode: routing stopped three times"
+}
 
 # Fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
