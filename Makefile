@@ -278,6 +278,8 @@ include ci.mk
 
 # Sign off each level with the sign-off command, then run the project's own
 # checks on the routed levels
+# SIGNOFF_FLAGS=--record writes the verdicts to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 CHECKS := $(BUILD)/checks
 RUN_READER_FINAL := $(BUILD)/run_reader/eco/results
 NANCY_CMU_FINAL := $(BUILD)/nancy_cmu/eco/results
@@ -298,12 +300,12 @@ signoff-nancy_cmu: nancy_cmu-final signoff-run_reader
 # Each ECO starts from its level's sign-off parasitics
 signoff-run_reader_eco: signoff-run_reader
 	$(MAKE) --no-print-directory run_reader-eco
-	signoff run signoff/run_reader_eco.toml
+	signoff run signoff/run_reader_eco.toml $(SIGNOFF_FLAGS)
 
 signoff-nancy_cmu_eco: signoff-nancy_cmu
 	$(MAKE) --no-print-directory nancy_cmu-eco
 	$(MAKE) --no-print-directory nancy_cmu-eco-decode
-	signoff run signoff/nancy_cmu_eco.toml
+	signoff run signoff/nancy_cmu_eco.toml $(SIGNOFF_FLAGS)
 
 # Balance the top's fill valid decode on the sign-off extraction of its
 # routed ECO database, and route the nets that this touches
