@@ -194,16 +194,16 @@ Clocks
      - north edge, centre of the top logic
      - 900 MHz (1,111 ps)
      - 100 MHz
-     - 733.4 ps at the top's registers (r13)
-     - 480.5 ps at the top's registers (r13)
+     - 733.7 ps at the top's registers (r15)
+     - 480.6 ps at the top's registers (r15)
    * - ``ring_clk``
      - west edge, lowest pin
      - 250 MHz (4,000 ps)
      - 100 MHz
-     - 448.2 ps (r13)
-     - 307.6 ps (r13)
+     - 448.3 ps (r15)
+     - 307.6 ps (r15)
 
-The insertion delays are the mean register arrivals of the top's sign-off in r13, on the routed top before its ECO. The ECO takes a few stages off the partition taps and leaves the rest of the tree as it is. The partitions' registers add their own latency behind their clock pin (277.3 ps at SS in r11), which the partition's views give. ``make handoff`` writes the mean register latency of each corner next to the Liberty views (``nancy_cmu_WC.latency``, ``_TC`` and ``_BC``).
+The insertion delays are the mean register arrivals of the top's sign-off in r15, on its hand-off database after the ECO and the decode stage. The partitions' registers add their own latency behind their clock pin (277.3 ps at SS in r11), which the partition's views give. ``make handoff`` writes the mean register latency of each corner next to the Liberty views (``nancy_cmu_WC.latency``, ``_TC`` and ``_BC``).
 
 ``core_clk`` feeds a trunk along the north corridor, with a tap over each partition clock pin and over each station strip. Every stage of the trunk is a BUFx16f with at most 50 um of wire, and the taps are balanced to the mean at SS and FF together, within 28.7 ps at the port registers in r13. ``ring_clk`` runs on its own repeaters along the south corridor to the ring node in the top logic. The two clocks are asynchronous, and every crossing is a two-flop synchronizer on a handshake, so you need no phase relation between them. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 

@@ -294,6 +294,16 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 0
      - 0 router markers, routing check clean
      - 194,937
+   * - r15
+     - ``0cf9adc``
+     - nancy_cmu
+     - decode stage on the r14 ECO database, sign-off ``--record``, release run
+     - +5.4 (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - 0
+     - 0 router markers, routing check clean
+     - 194,937
 
 Records
 -------
@@ -313,3 +323,4 @@ Records
 * `r12: the top's clock rebuilt to track the mean at both corners <r12_top_clock.rst>`_
 * `r13: the top rebuilt from its clock stage for the r12 misses <r13_top_closure.rst>`_
 * `r14: the top's ECO, its routing and the fill valid decode <r14_top_eco.rst>`_
+* `r15: the decode stage on the routed top, the u_run2 hop and release 1.0 <r15_decode_stage.rst>`_

@@ -4,30 +4,30 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![nancy_cmu routed: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_route.png)
 
-The design is **not signed off**. Both levels are scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). The partition `run_reader` was built in run r11, and its ECO database (`build/run_reader/eco`), which is its hand-off database, passes `signoff run signoff/run_reader_eco.toml --record` (SIGNOFF PASS, 29 checks). The top `nancy_cmu` was rebuilt from its clock stage in run r13 and repaired by its ECO in run r14. Its ECO database routes clean and meets setup (+10.6 ps), slew, the routing check and the clock checks; it misses hold at FF by 2.2 ps on five of the west station's `beat_valid` registers, the fill port's first registers behind the `fill_tid` decode, which is its one open item: `signoff run signoff/nancy_cmu_eco.toml --record` ends SIGNOFF OPEN with 29 checks passed and only `slack` open. A decode ECO stage that sizes those registers on the routed database is written but was not run to routing. Flat timing across both levels meets setup (+5.7 ps at SS) and misses hold at FF by 1.1 ps on 8 endpoints of the `u_run2` hop into the root buffer. Every miss stands in `signoff/pending` with its figure.
+Both levels are **signed off**. Each is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). The partition `run_reader` was built in run r11, and its ECO database (`build/run_reader/eco`) passes `signoff run signoff/run_reader_eco.toml` (SIGNOFF PASS, 29 checks). The top `nancy_cmu` was rebuilt from its clock stage in r13, repaired by its ECO in r14, and its fill valid decode was balanced on the routed database by the decode stage in r15. That database passes `signoff run signoff/nancy_cmu_eco.toml --record` (SIGNOFF PASS, 30 checks, setup +5.4 ps at SS, hold +4.9 ps at FF). Flat timing across both levels meets at SS and FF in both modes (setup +1.0 ps, hold +3.5 ps), and the project's own checks pass on the same databases. `signoff/pending` is empty. This is release 1.0 (tag `v1.0`). Its figures come from commit `0cf9adc`, the commit of the release run of `make signoff` from a clean checkout, which ended with SIGNOFF PASS at both levels and every project check passing (run record r15); the commits after it up to the tag change only documents and records.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11). nancy_cmu ECO database, sign-off: +10.6 ps (r14) | r11, r14 |
-| hold at SS and FF | met | run_reader ECO database, sign-off: +9.5 ps at the worst corner (r11). nancy_cmu ECO database: -2.2 ps at FF on 5 endpoints (`fill_tid[0]` into `beat_valid[4]` and four more `beat_valid` registers), met at SS and TT | r11, r14 |
-| sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 29 checks passed, r11). nancy_cmu: SIGNOFF OPEN on its ECO database (`signoff/nancy_cmu_eco.toml --record`), 29 checks passed; open: slack (hold -2.2 ps at FF, on `signoff/pending`) | r11, r14 |
-| port skew at port registers | 55.6 ps | run_reader 22.2 ps (r11). nancy_cmu 25.3 ps at SS, 18.5 ps at FF (r14) | r11, r14 |
-| clock slew | 60 ps at TT | run_reader 50.2 ps (r11). nancy_cmu 50.5 ps (r14) | r11, r14 |
+| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11). nancy_cmu ECO database, sign-off: +5.4 ps (r15) | r11, r15 |
+| hold at SS and FF | met | run_reader ECO database, sign-off: +9.5 ps at the worst corner (r11). nancy_cmu ECO database, sign-off: +4.9 ps at FF (`fill_tid[1]` into `beat_valid[4]`), +21.8 ps at SS | r11, r15 |
+| sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 29 checks passed, r11, again in the release run). nancy_cmu: SIGNOFF PASS on its ECO database after the decode stage (`signoff/nancy_cmu_eco.toml --record`, 30 checks passed) | r11, r15 |
+| port skew at port registers | 55.6 ps | run_reader 22.2 ps (r11). nancy_cmu 25.5 ps at SS, 18.3 ps at FF (r15) | r11, r15 |
+| clock slew | 60 ps at TT | run_reader 50.2 ps (r11). nancy_cmu 50.5 ps (r15) | r11, r15 |
 | sustained rate | at least 0.85 input entries a cycle | 0.989 at `ENTRY_BUFFER_DEPTH` = 2 | bench `+test=workload`, commit `9fe8f57` |
 | one run alone through every hop | one entry a cycle | 0.969 | bench `+test=hop`, commit `9e22acd` |
-| fill latency | 6 cycles | 3 (runs 0 to 2) and 4 (runs 3 to 5, `u_run5` included), in simulation of the r14 top ECO netlist with the r11 partition ECO netlist | `scripts/latency.py`, r14 |
-| output latency | 4 cycles | 2, in simulation of the same netlists | `scripts/latency.py`, r14 |
+| fill latency | 6 cycles | 3 (runs 0 to 2) and 4 (runs 3 to 5, `u_run5` included), in simulation of the r15 top ECO netlist with the r11 partition ECO netlist | `scripts/latency.py`, r15 |
+| output latency | 4 cycles | 2, in simulation of the same netlists | `scripts/latency.py`, r15 |
 | partition utilization | 54% | 54.18% routed after the ECO (53.95% before it) | r11, `scripts/utilization.tcl` |
 | die | a strip of about 6:1 | 1,107.344 x 176.04 um (6.3:1); partition 155.52 x 140.64 um | r11 |
 | partition cells | about 23,000 | 33,555 synthesized at depth 2, the accepted depth nearest the estimate; 37,748 placed after scan, clock tree, hold repair and ECO | r11 |
 | top cells | about 15,000 | 41,495 synthesized, 56,705 placed with scan, 62,506 after the clock tree with 207 hold buffers; 51,757 routed, taps and fill aside | r08, r09 |
-| SLVT share | at most 32% of cells | 0% (LVT only) in both levels and in the whole design, on the r11 partition and r14 top ECO databases | `scripts/vt_mix.tcl`, r14 |
-| static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu ECO database: 1.84% (12.9 mV) at the worst node, fed at the 110 bump points of the sign-off configuration (r14) | r11, r14 |
-| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu ECO database: no router marker, the routing check passes, LVS passes, and DRC passes on the windows that the sign-off samples (r14). The kit has no antenna rules | r11, r14 |
-| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11); 8 x 4,929 to 4,931 and 1 x 498 flops, shift passes on the top's r14 ECO netlist with the partition's. The four-state reset simulation passes on the same netlists | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, r11, r14 |
-| flat timing across both levels | met at SS and FF | setup +5.7 ps at SS; hold -1.1 ps at FF (8 endpoints, `u_run2` into `u_root_west_buffer`); shift mode meets setup at SS and misses hold at FF on the same 8 endpoints by 1.1 ps | `scripts/flat_timing.sh`, r14 |
+| SLVT share | at most 32% of cells | 0% (LVT only) in both levels and in the whole design, on the r11 partition and r15 top ECO databases | `scripts/vt_mix.tcl`, r15 |
+| static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu ECO database: 1.84% (12.9 mV) on VDD and 1.74% on VSS at the worst node, fed at the 110 bump points of the sign-off configuration (r15) | r11, r15 |
+| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu ECO database: no router marker, the routing check passes, LVS passes, and DRC passes on the 400 of 1,998 windows that the sign-off samples (r15). The kit has no antenna rules | r11, r15 |
+| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11); 8 x 4,929 to 4,931 and 1 x 498 flops, shift passes on the top's r15 ECO netlist with the partition's. The four-state reset simulation passes on the same netlists | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, r11, r15 |
+| flat timing across both levels | met at SS and FF | setup +1.0 ps at SS (`fill_tvalid` into `beat_valid[4]`); hold +3.5 ps at FF; shift mode meets at SS and FF | `scripts/flat_timing.sh`, r15 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
 | mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 17, run_reader 28 and 19 | testbench record, commit `f6291f2` |
 
@@ -72,18 +72,19 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 
 This is what continuous integration runs. It checks the model, that the bench cases match their generator, the testbench, its coverage and its mutants at both levels with `signoff run --only lock,design,bench,mutants,coverage`, the flow of `run_reader` through global placement with scan stitched, `signoff run --early` on the placed `run_reader` and on the synthesized `nancy_cmu`, and the floorplan and scan targets.
 
-`make final` builds both levels to GDS, and `make run_reader-final` or `make nancy_cmu-final` one of them, through the stages `synth`, `floorplan`, `place`, `cts`, `route` and `final`. Each stage is redone only when the content of its inputs changes. `make handoff` collects the views of each level (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC) under `build/handoff/`. `make signoff` runs `signoff run` at both levels, repairs each routed level by its timing ECO (`make run_reader-eco`, `make nancy_cmu-eco`, written under `build/LEVEL/eco/`; the top's ECO ends with a second routing session, and `make nancy_cmu-eco-decode` then sizes its fill valid decode on the routed database's extraction) and signs that off with `signoff/LEVEL_eco.toml`, and then runs `make checks`, the project's own checks: utilization, Vt mix, scan shift through every chain, the four-state reset simulation, both latencies in netlist simulation, and flat timing across both levels. Results go under `build/`. `make bus-plan RUN=NAME` then writes the bus plan (`doc/bus_plan.rst`) from the top's ECO database, the flat timing and the measured latencies.
+`make final` builds both levels to GDS, and `make run_reader-final` or `make nancy_cmu-final` one of them, through the stages `synth`, `floorplan`, `place`, `cts`, `route` and `final`. Each stage is redone only when the content of its inputs changes, so a fresh checkout with a kept build folder rebuilds nothing. `make signoff` extracts each routed level as sign-off does, repairs it by its timing ECO (`make run_reader-eco`, `make nancy_cmu-eco`, written under `build/LEVEL/eco/`; the top's ECO ends with a second routing session, and its decode stage `make nancy_cmu-eco-decode` then balances the fill valid decode on the routed database's extraction), signs off each ECO database with `signoff/LEVEL_eco.toml` (`SIGNOFF_FLAGS=--record` writes the verdicts to `runs/signoff.csv`), and then runs `make checks`, the project's own checks: utilization, Vt mix, scan shift through every chain, the four-state reset simulation, both latencies in netlist simulation, and flat timing across both levels. `make handoff` then collects the views of each level's ECO database (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at SS, TT and FF, and SDC by mode) and the partition's port budgets under `build/handoff/`, with checksums that show the partition views read by the top's ECO to be the handed-off files. `make bus-plan RUN=NAME` writes the bus plan (`doc/bus_plan.rst`) from the top's ECO database, the flat timing and the measured latencies.
 
 ## Open items
 
-Each item below is work that has not been done or a target that is not met yet. The run records give the figures.
+Nothing stands in `signoff/pending`. The items below are weaknesses or work that has not been done. The run records give the figures.
 
-- The fill valid decode of the west station still misses hold at FF by 2.2 ps on five `beat_valid` registers in sign-off, with 15.7 to 31.4 ps of setup at SS. Four attempts: chains at the D pins (r12: -18.4 ps of hold), the registers moved to an earlier cluster (r13: -9.1 ps before the ECO), chains at each AND5 input (r13 ECO: -1.8 ps of hold and -2.6 ps of setup), and in r14 the registers clocked one stage earlier with the freed hold buffers given back, which opened the window to about 13 ps but left it on the hold side once their new clock wire was routed. The decode ECO stage (`make nancy_cmu-eco-decode`) sizes the decode and the registers on the routed database's own extraction and reached +4.8 ps of hold and +5.8 ps of setup on its estimate; it was not run to routing. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
-- Flat timing misses hold at FF by 1.1 ps on 8 endpoints of the `u_run2` hop into the root's west buffer. The top's ECO times the partitions through their timing views, in which this hop meets hold.
-- Within the ECO's own session the router stalls at about 500 markers (r13 and r14); a second session on the written database routes clean (`flow/nancy_cmu/eco_route.tcl`). The DRT-1231 on the scan enable pin of `u_block_builder/packer/out_data[164]`, a net that the ECO does not touch, came back in r14 and is still passed by unrouting that net.
-- The kit's deck runs on a fifth of the top's 10 um windows in sign-off, as the command samples a large die. The flow's own KLayout deck over the whole partition GDS ran out at 33 GB in deep mode (r12) and did not finish in 68 minutes flat in 20 um tiles (r13), so no whole-die run exists.
-- `make handoff` and the release run of `make signoff` from a clean checkout have not been run, and no release is tagged. The bus plan (`doc/bus_plan.rst`) was written from the r13 databases; the port budget tables were written again by the r14 flat timing, on databases that are not signed off.
-- Detailed routing in an ECO still visits the whole level in its first rounds: the partition's ECO took 26 minutes on 5 threads for 1,325 nets.
+- The kit's deck runs on a sample of the top's 10 um windows in sign-off (400 of 1,998 in r15), as the command samples a large die. The flow's own KLayout deck over the whole partition GDS ran out at 33 GB in deep mode (r12) and did not finish in 68 minutes flat in 20 um tiles (r13), so no whole-die DRC run exists for either level.
+- The release run of `make signoff` started from a clean checkout with a copy of the stage cache, in which every stage key matched, so it rebuilt no database and ran the extractions, both sign-offs and the checks. A run from an empty build folder has not been made in one piece. The databases come from runs r11 (partition), r13 (top to routing), r14 (top ECO) and r15 (decode stage), each made from the scripts of the release commit, the last two by runners that call the same flow targets as make with 12 threads.
+- The thinnest margins are the fill valid decode of the west station: setup +5.4 ps at SS and hold +4.9 ps at FF in the top's sign-off, and +1.0 ps of setup in flat timing, which counts the port delays from another register. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
+- The partition's fast timing view puts the `inner_entry` outputs of `u_run2` about 9 ps later than the flat netlist does (r14), so the top's ECO reads the hops into the root with more hold than flat timing. The decode stage gives that hop 14 ps of hold at the top to cover it (86 BUFx2).
+- Within an ECO's own session the router stalls at a few hundred markers (about 500 in r13 and r14, 296 in r15), and the DRT-1231 on the scan enable pin of `u_block_builder/packer/out_data[164]` recurs in every ECO session. The stages unroute the net at such a pin and start again, and a second session on the written database routes clean (`flow/nancy_cmu/eco_route.tcl`).
+- `flow/nancy_cmu/eco.tcl` keeps its own copies of the decode procedures, which `flow/nancy_cmu/decode_balance.tcl` holds in the later form that the decode stage uses, so that the ECO's stage key still matches the r14 database that it made.
+- Detailed routing in an ECO still visits the whole level in its first rounds: the partition's ECO took 26 minutes on 5 threads for 1,325 nets, and each routing run of the top's decode stage about 25 minutes for 208 nets.
 - Both levels are well above the cell estimates: the partition at 33,555 cells synthesized against 23,000, the top at 41,454 against 15,000 (decoder aligner, block packer, five-entry hop buffers, CRC steps).
 - A ring reset leaves the bytes of a packet in passage zero at the ring output, and the next status copy after a ring reset sets `LAST_JOB_ERROR` again. The interface specification describes both as they are; the RTL is frozen.
 - Mutant survivors that no input at the ports can show are listed in the testbench record of the run records.
