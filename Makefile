@@ -298,14 +298,20 @@ signoff-nancy_cmu: nancy_cmu-final signoff-run_reader
 	signoff run signoff/nancy_cmu.toml --only parasitics --out $(BUILD)/signoff/nancy_cmu
 
 # Each ECO starts from its level's sign-off parasitics
-signoff-run_reader_eco: signoff-run_reader
-	$(MAKE) --no-print-directory run_reader-eco
-	signoff run signoff/run_reader_eco.toml $(SIGNOFF_FLAGS)
+# With make -j2 the partition's ECO and sign-off run beside the top's flow,
+# which needs only the partition's views from before the ECO. The partition's
+# sign-off then gets 4 cores, so that the two runs share the machine.
+.PHONY: run_reader-views
+run_reader-views: signoff-run_reader
+	$(MAKE) --no-print-directory run_reader-eco-abstract
 
-signoff-nancy_cmu_eco: signoff-nancy_cmu
+signoff-run_reader_eco: run_reader-views
+	signoff run signoff/run_reader_eco.toml -j 4 $(SIGNOFF_FLAGS)
+
+signoff-nancy_cmu_eco: signoff-nancy_cmu run_reader-views
 	$(MAKE) --no-print-directory nancy_cmu-eco
 	$(MAKE) --no-print-directory nancy_cmu-eco-decode
-	signoff run signoff/nancy_cmu_eco.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/nancy_cmu_eco.toml -j 10 $(SIGNOFF_FLAGS)
 
 # Balance the top's fill valid decode on the sign-off extraction of its
 # routed ECO database, and route the nets that this touches
