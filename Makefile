@@ -16,7 +16,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Run ORFS for one level, writing under build/LEVEL, or under build/LEVEL/eco
 # for the ECO
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Its stage targets must run in order, so it gets -j1 under make -j2.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1)$(2) \
 	RESULTS_DIR=$(BUILD)/$(1)$(2)/results \
