@@ -288,6 +288,7 @@ NANCY_CMU_FINAL := $(BUILD)/nancy_cmu/eco/results
 .PHONY: signoff signoff-run_reader signoff-nancy_cmu signoff-run_reader_eco signoff-nancy_cmu_eco checks
 signoff: signoff-run_reader_eco signoff-nancy_cmu_eco
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory drc-whole
 
 # Extract each routed level as sign-off does, for its ECO
 # The routed databases before the ECOs are not hand-off databases, so only
@@ -356,6 +357,27 @@ checks:
 		cp $(BUILD)/signoff/$${level}_eco/parasitics/FF.spef $(CHECKS)/flat_timing_inputs/$${level}_fast.spef || exit 1; \
 	done
 	FLAT_TIMING_OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh $(CHECKS)/flat_timing_inputs
+
+# Run the flow's deck over the whole die of each level's hand-off GDS
+# Sign-off runs it on a sample of a large die's windows. The flow's own
+# design gcd is the stock block whose broken rules are allowed.
+PYTHON_EXE ?= python3
+STOCK_BLOCK := $(BUILD)/stock/gcd
+DRC_JOBS ?= 8
+
+$(STOCK_BLOCK)/6_final.gds:
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+		WORK_HOME=$(STOCK_BLOCK) NUM_CORES=2
+	cp $(STOCK_BLOCK)/results/asap7/gcd/base/6_final.gds $@
+
+.PHONY: drc-whole
+drc-whole: $(STOCK_BLOCK)/6_final.gds
+	@status=0; \
+	for level in $(LEVELS); do \
+		$(PYTHON_EXE) scripts/drc_whole_die.py $(BUILD)/$$level/eco/results/6_final.gds --stock-gds $< \
+			--allowed scripts/drc_whole_die_allowed.tsv --out $(CHECKS)/drc_whole/$$level --jobs $(DRC_JOBS) || status=1; \
+	done; \
+	exit $$status
 
 # Write the bus plan from the top's hand-off database, the flat timing and
 # the latencies of the netlist simulation (RUN names the run in its header)

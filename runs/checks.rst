@@ -87,3 +87,13 @@ Static checks
    * - flat timing, slack
      - ``tests/cases/flat_timing_tight.sdc`` (900 ps of setup uncertainty)
      - ``FAIL: setup core_clk: 29206 endpoints, worst -637.5 ps``
+
+Whole-die DRC
+-------------
+
+``scripts/drc_whole_die.py`` runs a flat copy of the flow's KLayout deck on vertical stripes of a GDS, reading 2 um beyond each side of a stripe, and counts each marker once, in the stripe whose core holds its centre. The latch-up rule, which reaches 30 um, runs over the whole die in a deck of its own. The script runs the same deck on the flow's own design ``gcd`` as the stock block and fails on any marker of a rule that the stock block does not break, unless the marker lies inside one placed kit cell whose layout alone gives the same marker, or its rule stands in ``scripts/drc_whole_die_allowed.tsv`` with a place and a reason. It also fails on a run that does not finish and on an allowed rule without a reason. On the ``gcd`` GDS itself, in four stripes of 3 um, it counted 272 markers in seven rules, the same counts by rule as one flat run of the copy over the whole GDS, and passed.
+
+``tests/cases/drc_bad_input.py`` adds an M2 wire 10 nm wide beside the ``gcd`` die in a copy. The check then fails::
+
+    drc_whole_die: 'M2.W.1'             M2.W.1                      1  beyond       9.579 1.500
+    drc_whole_die: FAIL: 1 markers of 1 rules beyond the stock block's, the kit cells' own and the allowed: M2.W.1
