@@ -304,6 +304,26 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 0
      - 0 router markers, routing check clean
      - 194,937
+   * - r16
+     - ``e2ef568``
+     - run_reader
+     - from an empty build folder to the ECO database, sign-off ``--record``, whole-die DRC
+     - +7.6 (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0 router markers; whole die: 2 markers of ``M4.W.5`` beyond the allowed rules
+     - 21,872 (54.18%)
+   * - r16
+     - ``e2ef568``
+     - nancy_cmu
+     - from an empty build folder to GDS, before its ECO
+     - +0.1 (global route estimate)
+     - 0
+     - not run
+     - 0
+     - 0 router markers
+     - 194,937
 
 Records
 -------
@@ -324,3 +344,4 @@ Records
 * `r13: the top rebuilt from its clock stage for the r12 misses <r13_top_closure.rst>`_
 * `r14: the top's ECO, its routing and the fill valid decode <r14_top_eco.rst>`_
 * `r15: the decode stage on the routed top, the u_run2 hop and release 1.0 <r15_decode_stage.rst>`_
+* `r16: a build from an empty build folder, and the deck over the whole die <r16_empty_build.rst>`_
