@@ -99,7 +99,7 @@ Whole-die DRC of the partition
 
 The latch-up deck found no device without a tap of its well within 30 um. ``gcd`` breaks 7 rules. Three more (``GATE.ACTIVE.S.4``, ``LIG.LISD.S.7``, ``V0.S.1``) lie only inside kit cells whose layouts alone give the same markers, 50 cells were checked alone for them. Six rules of the router's wire ends and via landings on M1, M4 and M5 stand in ``scripts/drc_whole_die_allowed.tsv`` with their reasons. Sign-off's own DRC report on its 48 of 240 windows of the same GDS names these six among the 15 rules that stock blocks break too (``14688 markers lie in 15 rules that stock blocks break too, and are not judged``), with ``GATE.ACTIVE.S.4``, ``LIG.LISD.S.7``, ``V0.S.1`` and the ones that ``gcd`` breaks. A few of each were looked up in the layout: the M1 markers lie between the M1 landing of a routed V1 via and the M1 pin of a cell, the M4 and M5 markers between routed wire ends and via landings.
 
-The check fails on two markers of ``M4.W.5`` (minimum horizontal M4 width, 44 nm), on both sides of one shape at the east edge. There the router reaches the pin of ``inner_entry[156]`` with a VIA34 whose M4 landing, 40 nm wide (x = 155.257 to 155.297 um), is the only M4 drawn on layer 40/0, and the pin shape that continues it to the partition's edge is written on the pin datatype (40/251), which the deck does not read. The same shapes stand in the partition's GDS before its ECO. At the top, the top's own wire to that pin is drawn on 40/0 over the pin shape, which should widen the shape. The whole-die run of the top will show whether it does. The sign-off's sampled windows did not include this place. The miss stays listed and is not allowed in the table.
+The check fails on two markers of ``M4.W.5`` (minimum horizontal M4 width, 44 nm), on both sides of one shape at the east edge. There the router reaches the pin of ``inner_entry[156]`` with a VIA34 whose M4 landing, 40 nm wide (x = 155.257 to 155.297 um), is the only M4 drawn on layer 40/0, and the pin shape that continues it to the partition's edge is written on the pin datatype (40/251), which the deck does not read. The same shapes stand in the partition's GDS before its ECO. In the top's routed GDS of r16 the merged M4 at that place is still 40 by 24 nm in all six placements, since no M4 of the top touches it, so the top's whole-die run will give the same two markers six times. The sign-off's sampled windows did not include this place. The miss stays listed in ``signoff/pending`` and is not allowed in the table. Drawing the pin shape on 40/0 as well, in the partition's final stage, would remove it, and needs the partition and the top to be built again.
 
 Not run
 -------
