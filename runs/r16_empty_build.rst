@@ -105,4 +105,5 @@ Not run
 -------
 
 * The top's ECO, its decode stage and its sign-off on the rebuilt databases, and ``make checks``. The top reached GDS at 01:53, and the ECO (about two hours in r14) could not end before the time of this run was up, so make was stopped when the ECO started. The stage databases up to the top's GDS stay in the build folder under their keys.
-* ``make drc-whole`` on the top. The partition took 4.1 CPU hours, and the top, about nine times its area, would take some 36, that is about three hours on 13 cores after the decode stage. A faster form, which checks the partition's own cell once on its GDS and at the top only the upper layers over the partitions, with the rest of the die in full, was not written.
+* ``make drc-whole`` on the top. A trial on the top's routed GDS before its ECO (28 stripes, 10 jobs) was stopped after 65 minutes, when only its westmost stripe had finished (63 minutes). In that stripe's core (x = 0 to 40 um: the west edge, the corridors and part of ``u_run0``), besides the partition's rules, it gave 1,392 markers of ``V6.M7.AUX.2`` and 147 of ``V7.M8.AUX.2`` at the top's power grid vias, and 2 each of ``M6.S.2`` and ``M6.S.3``. ``gcd`` has no grid above M6, and these were not looked at further, so the table does not allow them.
+* The whole top. The partition took 4.1 CPU hours, and the top, about nine times its area, would take some 36, that is about three hours on 13 cores after the decode stage. A faster form, which checks the partition's own cell once on its GDS and at the top only the upper layers over the partitions, with the rest of the die in full, was not written.

@@ -80,7 +80,7 @@ This is what continuous integration runs. It checks the model, that the bench ca
 
 `signoff/pending` holds one row, `drc_whole`, the first item below. The items below are weaknesses or work that has not been done. The run records give the figures.
 
-- Sign-off runs the kit's deck on a sample of the top's 10 um windows (400 of 1,998 in r15). `make drc-whole` runs it over the whole die. On the partition's ECO GDS it fails on 2 markers of `M4.W.5` (minimum M4 width), a 40 nm via landing at the pin of `inner_entry[156]` on the east edge, whose pin shape lies on the pin datatype that the deck does not read (r16). It has not run on the top, where it would take about 36 CPU hours in its present form.
+- Sign-off runs the kit's deck on a sample of the top's 10 um windows (400 of 1,998 in r15). `make drc-whole` runs it over the whole die. On the partition's ECO GDS it fails on 2 markers of `M4.W.5` (minimum M4 width), a 40 nm via landing at the pin of `inner_entry[156]` on the east edge, whose pin shape lies on the pin datatype that the deck does not read (r16). It has not run in full on the top, where it would take about 36 CPU hours in its present form. One stripe of the top's routed GDS before its ECO also gave markers of `V6.M7.AUX.2`, `V7.M8.AUX.2` at the top's grid vias and a few of `M6.S.2` and `M6.S.3`, rules that `gcd` does not break (r16).
 - From an empty build folder, r16 rebuilt the partition to its ECO database, which repeated r11 exactly and passes sign-off, and the top to GDS, whose routing repeated r13 round by round. The top's ECO, decode stage and sign-off were not run on the rebuilt databases, because the whole build takes longer than one working session; the figures of the top in this file are those of r13 to r15, made from the same scripts.
 - The thinnest margins are the fill valid decode of the west station: setup +5.4 ps at SS and hold +4.9 ps at FF in the top's sign-off, and +1.0 ps of setup in flat timing, which counts the port delays from another register. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
 - The partition's fast timing view puts the `inner_entry` outputs of `u_run2` about 9 ps later than the flat netlist does (r14), so the top's ECO reads the hops into the root with more hold than flat timing. The decode stage gives that hop 14 ps of hold at the top to cover it (86 BUFx2).
