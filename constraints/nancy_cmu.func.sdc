@@ -77,15 +77,16 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Bound the asynchronous resets
-# core_rst_n reaches the reset_synchronizer's asynchronous pins and the
-# reset_gate cells of fill_tready, fill_credit and out_tvalid, and is released
-# only through the synchronizer. Its assertion has no clock to meet, so it is
-# bounded at two core periods and needs no hold check. ring_rst_n does the
-# same for the ring synchronizer and ring_out_frame, which lies on the far
-# edge, so its bound is two ring periods. Both resets are asynchronous
-# inputs and carry no input delay, so each bound counts from the pin: an
-# input delay taken from the registers' mean clock arrival would add the
-# whole clock latency to a path that no clock launches.
+# core_rst_n reaches the asynchronous pins of two reset synchronizers, one on
+# each clock, and the reset_gate cells of fill_tready, fill_credit and
+# out_tvalid, and is released only through the synchronizers. Its assertion
+# has no clock to meet, so it is bounded at two core periods and needs no hold
+# check. ring_rst_n does the same for the ring synchronizer and
+# ring_out_frame, which lies on the far edge, so its bound is two ring
+# periods. Both resets are asynchronous inputs and carry no input delay, so
+# each bound counts from the pin: an input delay taken from the registers'
+# mean clock arrival would add the whole clock latency to a path that no clock
+# launches.
 
 # Bound core_rst_n at two core periods
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports core_rst_n]

@@ -9,10 +9,6 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 
-# Hold scan_en high
-# It stays high for the whole shift, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drive the inputs and load the outputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -41,6 +37,19 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
+# Time scan_en against both clocks
+# It is left free, so its paths to the scan enables and to the clock gates'
+# test enables are timed at the shift rate, beside the scan and functional
+# paths. It is budgeted against core_clk above and against ring_clk here.
+# Each register sees it timed against its own clock. The pairings of one
+# clock's budget with the other clock's registers are false paths, because
+# they are the same transition and the crossing bound below is meant for
+# register paths.
+set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
 # Bound the clock domain crossings
 # Every path between the clocks ends at the first stage of a bit_synchronizer
 # or at a register that loads data held stable by the start or status
@@ -58,15 +67,16 @@ set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Bound the asynchronous resets
-# core_rst_n reaches the reset_synchronizer's asynchronous pins and the
-# reset_gate cells of fill_tready, fill_credit and out_tvalid, and is released
-# only through the synchronizer. Its assertion has no clock to meet, so it is
-# bounded at two core periods and needs no hold check. ring_rst_n does the
-# same for the ring synchronizer and ring_out_frame, which lies on the far
-# edge, so its bound is two ring periods. Both resets are asynchronous
-# inputs and carry no input delay, so each bound counts from the pin: an
-# input delay taken from the registers' mean clock arrival would add the
-# whole clock latency to a path that no clock launches.
+# core_rst_n reaches the asynchronous pins of two reset synchronizers, one on
+# each clock, and the reset_gate cells of fill_tready, fill_credit and
+# out_tvalid, and is released only through the synchronizers. Its assertion
+# has no clock to meet, so it is bounded at two core periods and needs no hold
+# check. ring_rst_n does the same for the ring synchronizer and
+# ring_out_frame, which lies on the far edge, so its bound is two ring
+# periods. Both resets are asynchronous inputs and carry no input delay, so
+# each bound counts from the pin: an input delay taken from the registers'
+# mean clock arrival would add the whole clock latency to a path that no clock
+# launches.
 
 # Bound core_rst_n at two core periods
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports core_rst_n]

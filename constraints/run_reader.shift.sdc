@@ -7,10 +7,6 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Hold scan_en high
-# It stays high for the whole shift, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drive the inputs and load the outputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -31,6 +27,10 @@ set outside [at_mean_arrival core_clk]
 # Share the period evenly with the top
 set budget [expr {0.5 * $period}]
 
+# Time scan_en with the other inputs
+# It is left free, so its paths to the scan enables and to the clock gates'
+# test enables are timed at the shift rate, beside the scan and functional
+# paths.
 set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $budget [all_outputs]

@@ -47,6 +47,9 @@ module nancy_cmu (
     logic             east_reset_n;
     logic             ring_reset_sync_n;
     logic             ring_reset_n;
+    logic             core_reset_ring_sync_n;
+    logic             core_reset_ring_delay_n;
+    logic             handover_enable;
 
     logic             fill_tready_register;
     logic [5:0]       fill_credit_register;
@@ -209,6 +212,26 @@ module nancy_cmu (
         .reset_n_in  (ring_reset_sync_n),
         .reset_n_out (ring_reset_n)
     );
+
+    // Core reset seen by the ring node
+    // No start may be handed to a core in reset, with core_clk running or
+    // stopped, so this view is asserted asynchronously. Its release waits one
+    // ring cycle longer than the start request's synchronizer, so that a
+    // request from before the reset has gone when handovers resume.
+    reset_synchronizer u_core_reset_ring_sync (
+        .clk           (ring_clk),
+        .async_reset_n (core_rst_n),
+        .sync_reset_n  (core_reset_ring_sync_n)
+    );
+
+    reset_pipeline #(.DEPTH(1)) u_core_reset_ring (
+        .clk         (ring_clk),
+        .reset_n_in  (core_reset_ring_sync_n),
+        .reset_n_out (core_reset_ring_delay_n)
+    );
+
+    // Stop start handovers as soon as either reset is asserted
+    assign handover_enable = core_reset_ring_sync_n && core_reset_ring_delay_n && ring_reset_sync_n;
 
     // Port gates
     reset_gate u_fill_tready_gate (
@@ -649,6 +672,7 @@ module nancy_cmu (
         .ring_in_frame           (ring_in_frame),
         .ring_out_data           (ring_out_data),
         .ring_out_frame_register (ring_out_frame_register),
+        .handover_enable         (handover_enable),
         .start_request           (start_request),
         .start_acknowledge       (start_acknowledge),
         .held_snapshot           (held_snapshot),

@@ -10,6 +10,7 @@ module ring_node (
     output logic [7:0]       ring_out_data,
     output logic             ring_out_frame_register,
 
+    input  logic             handover_enable,
     input  logic             start_request,
     output logic             start_acknowledge,
     output logic [55:0]      held_snapshot,
@@ -254,31 +255,37 @@ module ring_node (
         .data_out (start_request_sync)
     );
 
-    assign start_copy = start_request_sync && start_pending && !start_acknowledge;
+    // A reset that meets a handover at a ring edge may or may not stop it
+    assign start_copy = start_request_sync && start_pending && !start_acknowledge && handover_enable;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             start_pending <= 1'b0;
+        end else if (start_copy) begin
+            start_pending <= 1'b0;
+        end else if (set_start) begin
+            start_pending <= 1'b1;
+        end
+    end
+
+    // The acknowledge follows the request and takes no reset, so a ring reset
+    // cannot withdraw a start that has been handed over before the core saw it.
+    always_ff @(posedge clk) begin
+        if (start_copy) begin
+            start_acknowledge <= 1'b1;
+        end else if (!start_request_sync) begin
             start_acknowledge <= 1'b0;
-        end else begin
-            if (start_copy) begin
-                start_pending <= 1'b0;
-            end else if (set_start) begin
-                start_pending <= 1'b1;
-            end
-            if (start_copy) begin
-                start_acknowledge <= 1'b1;
-            end else if (!start_request_sync) begin
-                start_acknowledge <= 1'b0;
-            end
         end
     end
 
     // The held configuration has no reset, so a ring reset during the
-    // handshake cannot change what the core is about to capture.
+    // handshake cannot change what the core is about to capture. It follows
+    // the registers until the handover and then holds while the acknowledge is
+    // high. Its clock gate is therefore never enabled by the reset gating of
+    // the handover, which is asynchronous.
     clock_gate u_held_gate (
         .clk         (clk),
-        .enable      (start_copy),
+        .enable      (!start_acknowledge),
         .test_enable (test_enable),
         .gated_clk   (held_clk)
     );

@@ -47,6 +47,8 @@ module status_counters (
     logic             request_sync;
     logic             hold;
     logic             hold_clk;
+    logic [2:0]       busy_delay;
+    logic [2:0]       error_delay;
 
     // Register the event pulses
     always_ff @(posedge clk) begin
@@ -122,13 +124,27 @@ module status_counters (
         .data_out (request_sync)
     );
 
-    assign hold = request_sync && !copy_acknowledge;
+    // The acknowledge follows the request and stops during a reset instead of
+    // clearing, so a core reset can neither reopen the copy while the ring
+    // node may be capturing it nor acknowledge a copy that was not loaded.
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            copy_acknowledge <= request_sync;
+        end
+    end
 
+    assign hold = request_sync && !copy_acknowledge && rst_n;
+
+    // Delay BUSY and the error flag as far as the counts
+    // A job end reaches JOBS_DONE three cycles after busy falls, so one copy
+    // then takes every field from one core cycle.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            copy_acknowledge <= 1'b0;
+            busy_delay <= '0;
+            error_delay <= '0;
         end else begin
-            copy_acknowledge <= request_sync;
+            busy_delay <= {busy_delay[1:0], busy};
+            error_delay <= {error_delay[1:0], last_job_error};
         end
     end
 
@@ -141,8 +157,8 @@ module status_counters (
 
     always_ff @(posedge hold_clk) begin
         held_counters <= counter;
-        held_busy <= busy;
-        held_last_job_error <= last_job_error;
+        held_busy <= busy_delay[2];
+        held_last_job_error <= error_delay[2];
     end
 
 endmodule

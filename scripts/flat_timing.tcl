@@ -142,31 +142,10 @@ if {$parasitics eq "spef"} {
 }
 
 # Read the constraints
-# OpenSTA passes no clock through an ICG whose SE is held at 1, which would
-# leave most registers unclocked in shift mode. In shift mode scan_en is
-# therefore made a false path start instead of a constant, which keeps its own
-# paths out and times a superset of the others.
-set lifted {}
-if {$mode eq "shift"} {
-    rename set_case_analysis sdc_set_case_analysis
-    proc set_case_analysis {value objects} {
-        set names [lmap object $objects {get_full_name $object}]
-        if {$names eq "scan_en"} {
-            lappend ::lifted "set_case_analysis $value scan_en, replaced by set_false_path -from scan_en"
-            set_false_path -from $objects
-            return
-        }
-        sdc_set_case_analysis $value $objects
-    }
-}
 if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
 read_sdc $sdc_file
-if {$mode eq "shift"} {
-    rename set_case_analysis {}
-    rename sdc_set_case_analysis set_case_analysis
-}
 progress "read $sdc_file"
 
 # Derate the SRAMs
@@ -341,9 +320,6 @@ if {$parasitics eq "spef"} {
 }
 line "SDC:        $sdc_file"
 line "clocks:     $clocks"
-foreach item $lifted {
-    line "left out:   $item"
-}
 if {[info exists ::clock_arrival::chosen]} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {
         lassign [split $key ,] clock pin

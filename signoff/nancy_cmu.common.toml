@@ -35,18 +35,24 @@ reason = "request and acknowledge of the two four-phase handshakes, each into a 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.held_snapshot", "u_ring_node.held_run_enable", "u_ring_node.held_bottommost", "u_ring_node.held_block_size"]
-reason = "the ring's configuration copy is written before the acknowledge and holds while the request is high; the core captures it on the synchronized acknowledge"
+reason = "the ring's configuration copy follows the registers until the handover and holds while the acknowledge is high, and the acknowledge takes no ring reset; the core captures the copy on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_counters.held_counters", "u_status_counters.held_busy", "u_status_counters.held_last_job_error"]
-reason = "the core's status copy is written before the acknowledge and holds while the request is high; the ring captures it on the synchronized acknowledge"
+reason = "the core's status copy is loaded only when its acknowledge rises, and it holds until the request has fallen and risen again; the acknowledge stops during a core reset instead of clearing, so a reset neither reloads the copy nor acknowledges one that was not loaded; the ring captures the copy on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.u_first_stage", "u_core_reset_sync.u_second_stage"]
 reason = "asynchronous assertion, release through the core domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_ring_sync.u_first_stage", "u_core_reset_ring_sync.u_second_stage"]
+reason = "the core reset as the ring node sees it: asynchronous assertion, which stops start handovers at once, and release through a two-flop reset synchronizer on ring_clk"
 
 [[crossing]]
 scheme = "reset"
