@@ -136,8 +136,10 @@ module status_counters (
     assign hold = request_sync && !copy_acknowledge && rst_n;
 
     // Delay BUSY and the error flag as far as the counts
-    // A job end reaches JOBS_DONE three cycles after busy falls, so one copy
-    // then takes every field from one core cycle.
+    // A job end reaches JOBS_DONE three cycles after busy falls. The copied
+    // BUSY stays 1 until the delayed flag has fallen too, so a copy that shows
+    // BUSY 0 holds the count and the error flag of the job that ended, and a
+    // copy taken just after a start still shows BUSY 1.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             busy_delay <= '0;
@@ -157,7 +159,7 @@ module status_counters (
 
     always_ff @(posedge hold_clk) begin
         held_counters <= counter;
-        held_busy <= busy_delay[2];
+        held_busy <= busy || (busy_delay != '0);
         held_last_job_error <= error_delay[2];
     end
 
