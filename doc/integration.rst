@@ -340,7 +340,7 @@ The core keeps running its job. A packet that passes through the engine while it
 Scan
 ----
 
-Scan is full scan. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate, and no other test mode pin exists. In functional operation ``scan_en`` must stay low. In shift mode both clocks run at 100 MHz with ``scan_en`` high. The project's shift check holds both resets high. The four flops of the two reset synchronizers are the only flops outside the chains.
+Scan is full scan. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate, and no other test mode pin exists. In functional operation ``scan_en`` must stay low. In shift mode both clocks run at 100 MHz with ``scan_en`` high. The shift SDC budgets ``scan_en`` like the scan inputs, at half the 10 ns period against each clock, so a tester must switch it within that budget of the clock edge. The project's shift check holds both resets high. The six flops of the three reset synchronizers (the core reset on each clock and the ring reset) are the only flops outside the chains.
 
 .. list-table::
    :header-rows: 1

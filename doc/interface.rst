@@ -153,12 +153,12 @@ case                                   outcome
 =====================================  ==================================================================
 first beat arrives with no free half   the whole block is dropped and ``BLOCKS_DROPPED`` counts it; no credit is returned
 ``fill_tlast`` before beat 128         framing error: the block ends there and is treated as a CRC error
-128 beats without ``fill_tlast``       framing error: the block ends at beat 128, is treated as a CRC error, and beats up to the next ``fill_tlast`` are discarded
+128 beats without ``fill_tlast``       framing error: the block ends at beat 128, is treated as a CRC error, and beats up to the next ``fill_tlast`` are discarded. The credit spent on a block discarded this way comes back only with a core reset
 CRC check fails                        CRC error, below
 ``fill_tid`` of 6 or 7                 the beat is discarded
 =====================================  ==================================================================
 
-A CRC error ends the run's stream for the job at that block. Nothing is decoded from the block. The run's end-of-stream marker carries an error bit, the merge carries the error to the root, and the job's last output block has ``out_tuser[1]`` set. The run then discards its blocks, freeing each half and returning its credit, up to and including the next block with flag bit 0 set, whatever that block's CRC. When the failing block's own flag byte has bit 0 set, that block ends the run and nothing more is discarded. ``CRC_ERRORS`` counts the error and ``STATUS.LAST_JOB_ERROR`` is set when the job ends. The output run of such a job is incomplete and must not be used. Firmware should apply a core reset before the next job, because a corrupted flag byte can move the end of the discard into the next job.
+A CRC error ends the run's stream for the job at that block. Nothing is decoded from the block. The run's end-of-stream marker carries an error bit, the merge carries the error to the root, and the job's last output block has ``out_tuser[1]`` set. The run then discards its blocks, freeing each half and returning its credit, up to and including the next block with flag bit 0 set, whatever that block's CRC. When the failing block's own flag byte has bit 0 set, that block ends the run and nothing more is discarded. A block cut short by ``fill_tlast`` has no flag byte and counts as not flagged. ``CRC_ERRORS`` counts the error and ``STATUS.LAST_JOB_ERROR`` is set when the job ends. The output run of such a job is incomplete and must not be used. Firmware should apply a core reset before the next job, because a corrupted flag byte can move the end of the discard into the next job.
 
 When the failing block is the last block of its run (flag bit 0 set in the block as received), the run's stream ends with the error marker, the block is freed and its credit returned once the marker has left the decoder, and nothing more is discarded. The run's next block belongs to the next job in which the run is enabled. ``BLOCKS_IN`` and ``BLOCKS_DROPPED`` count a block at its first beat, and ``CRC_ERRORS`` counts it as soon as its last beat has been checked, whatever job it belongs to and whether its run is enabled. A bad block that waits for a later job is therefore counted before that job starts.
 
@@ -224,7 +224,7 @@ Registers
      - CONTROL
      - read, write
      - 0
-     - bit 0 START: writing 1 requests a job start, and it reads 1 while the request is pending
+     - bit 0 START: writing 1 requests a job start and writing 0 has no effect. START reads 1 while the request is pending
    * - ``0x02``
      - SNAPSHOT_LOW
      - read, write
@@ -288,9 +288,9 @@ Registers
 
 ``BLOCK_SIZE`` accepts 16 to 128 (512 to 4,096 bytes). A write with another value leaves the field unchanged, writes the other fields, and sets ``STATUS.CONFIG_ERROR``. Bits not named read as 0. ``STATUS.LAST_JOB_ERROR`` is written by the core at the end of each job and can be cleared by firmware. The clear acts on the ring node's copy only, and the core keeps the flag of its last job until the next job ends or a core reset. ``STATUS.CONFIG_ERROR`` is cleared by writing 1.
 
-``STATUS.BUSY`` reads 1 from the moment the core takes a start until the job has ended. The counters at ``0x08`` to ``0x0F`` and ``STATUS.BUSY`` and ``LAST_JOB_ERROR`` live in the core. The ring node copies them continuously by a handshake, so a read shows values at most about 20 ``ring_clk`` cycles old. The ring node takes ``LAST_JOB_ERROR`` from a copy only when ``JOBS_DONE`` in that copy differs from the one before. Counters are 32 bits and wrap. A core reset clears them.
+``STATUS.BUSY`` reads 1 from the moment the core takes a start until the job has ended. The counters at ``0x08`` to ``0x0F`` and ``STATUS.BUSY`` and ``LAST_JOB_ERROR`` live in the core. The ring node copies them continuously by a handshake, so a read shows values at most 20 ``ring_clk`` cycles old. One copy takes the counters and ``LAST_JOB_ERROR`` from one core cycle, and its ``BUSY`` reads 1 when the core was busy in that cycle or since, so the read that first shows ``BUSY`` 0 after a job also shows that job's counts and error flag. The ring node takes ``LAST_JOB_ERROR`` from a copy only when ``JOBS_DONE`` in that copy differs from the one before. Counters are 32 bits and wrap. A core reset clears them.
 
-A start is taken in the ring cycle in which ``CONTROL.START`` returns to 0, and ``STATUS.BUSY`` reads 1 from that cycle, so the two never read 0 together while a start is being taken.
+A start is handed over at the end of a ring cycle. A write that takes effect at that same end is not part of the handover, and reads show ``CONTROL.START`` 0 and ``STATUS.BUSY`` 1 from the next cycle on, so the two never read 0 together.
 
 Clock domains and resets
 ------------------------
@@ -302,7 +302,7 @@ clock         frequency    reset           contains
 ``ring_clk``  250 MHz      ``ring_rst_n``  ring ports, ring node and its registers
 ============  ===========  ==============  ======================================================================
 
-The two clocks are asynchronous. Both resets are active low, asserted asynchronously and released synchronously inside the design. A reset must be held low for at least 5 rising edges of its clock, with the clock running, so that it reaches every register. ``scan_en`` is 0 in normal operation.
+The two clocks are asynchronous. Either clock may run at any frequency up to its rated one. Figures given in ring cycles hold at 900 and 250 MHz. Both resets are active low, asserted asynchronously and released synchronously inside the design. A reset must be held low for at least 5 rising edges of its clock, with the clock running, so that it reaches every register. ``scan_en`` is 0 in normal operation.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -323,7 +323,7 @@ The ring reset clears only the ring node's copies of the counters, ``STATUS.BUSY
 Leaving reset
 ~~~~~~~~~~~~~
 
-All the core logic, in the top and in the partitions, leaves reset at the same rising edge of ``core_clk``, and ``fill_tready`` rises with that edge. It is the 7th rising edge after ``core_rst_n`` rises, or the 8th when ``core_rst_n`` rises within the synchronizer's recovery window, and never later than the 12th. The first fill beat can be transferred at the next edge. A start that is pending in the ring node is taken after the core has left reset, and the first status copy after a core reset arrives within about 20 ring cycles.
+All the core logic, in the top and in the partitions, leaves reset at the same rising edge of ``core_clk``, and ``fill_tready`` rises with that edge. It is the 7th rising edge after ``core_rst_n`` rises, or the 8th when ``core_rst_n`` rises within the synchronizer's recovery window, and never later than the 12th. The first fill beat can be transferred at the next edge. A start that is pending in the ring node is taken after the core has left reset, and the first status copy after a core reset arrives within 20 ring cycles.
 
 The ring node takes its first byte at the 4th rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the 5th within the recovery window) and forwards it two ring cycles later, and ``ring_out_frame`` can rise from then on. A packet that enters within 6 ring cycles of the release may be lost, and one that enters later is handled in full. The registers hold their reset values, and the counters and ``STATUS`` read as given under `Ring reset alone`_ until the first status copy.
 
@@ -363,9 +363,9 @@ Where requests meet
      - pending until the job ends, so ``CONTROL.START`` and ``STATUS.BUSY`` both read 1. The job is not affected. After its last output beat the start is handed over, with the configuration then in the registers
    * - ``START`` while ``START`` is pending
      - no effect
-   * - ``START`` in the ring cycle in which the pending start is handed over
+   * - ``START`` in the ring cycle at whose end the pending start is handed over
      - no effect, as for a pending start
-   * - ``SNAPSHOT`` or ``JOB_CONFIG`` write in the ring cycle in which a start is handed over
+   * - ``SNAPSHOT`` or ``JOB_CONFIG`` write in the ring cycle at whose end a start is handed over
      - that job uses the value before the write, and the written value applies from the next start
    * - illegal ``BLOCK_SIZE``
      - ignored, ``CONFIG_ERROR`` set
@@ -401,7 +401,7 @@ block builder output register to the east port register                      4 c
 entries popped by the root merge node                                        1 a cycle
 ===========================================================================  ============
 
-The sustained rate is measured as input entries a cycle: the entries in merge order from the first one written out to the last, dropped ones included, divided by the number of cycles from the output beat that carries the first of them to the beat that carries the last, both beats counted. The beat that carries an entry is the one that holds its last byte. On a job of at least 10,000 entries that each encode to 32 bytes or fewer, with ``out_tready`` held high, it must be at least 0.85. It can't exceed 1.0.
+The sustained rate is measured as input entries a cycle: the entries in merge order from the first one written out to the last, dropped ones included, divided by the number of cycles from the output beat that carries the first of them to the beat that carries the last, both beats counted. The beat that carries an entry is the one that holds its last byte. On a job of at least 10,000 entries that each encode to 32 bytes or fewer in the input blocks and in the output blocks, with ``out_tready`` held high, it must be at least 0.85. It can't exceed 1.0.
 
 Test
 ----
@@ -452,7 +452,7 @@ port               dir   width  function
 Stream hop
 ~~~~~~~~~~
 
-A hop moves one entry, or an end-of-stream marker, in each cycle in which ``valid`` is high. There is no handshake in that cycle: the receiver accepts every transfer. The sender raises ``valid`` only in a cycle that follows one in which it sampled ``ready`` high, and sends at most one transfer for each such cycle. The receiver raises ``ready`` only when it has room for every transfer that this permits, so no entry is ever lost. An end-of-stream marker ends the job's stream. Its ``entry`` bit 0 is the error bit, and its other bits are 0.
+A hop moves one entry, or an end-of-stream marker, in each cycle in which ``valid`` is high. There is no handshake in that cycle: the receiver accepts every transfer. The transfer for a cycle in which ``ready`` is high at the receiver's pin comes one or two cycles later, and the sender sends at most one for each such cycle. The receiver raises ``ready`` only when it has room for every transfer that this permits, so no entry is ever lost. An end-of-stream marker ends the job's stream. Its ``entry`` bit 0 is the error bit, and its other bits are 0. The next job's stream may follow the end marker at once, also before the receiving partition's ``job_start``.
 
 Because both ends register ``ready`` and the data, five registers stand in the loop from a pop at the receiver to the refilled head: the receiver's ready register, the sender's ready register, the sender's output register, the receiver's input register and the head register. The receiver's buffer holds five entries, so a hop carries one entry every cycle for as long as the receiver pops one every cycle.
 
@@ -461,7 +461,7 @@ The outer inputs of ``u_run0`` and ``u_run5`` are driven by a small source in th
 Partition cases
 ~~~~~~~~~~~~~~~
 
-Every register of the partition leaves reset at the third rising edge of ``core_clk`` after ``rst_n`` rises at its pin, and a transfer at ``fill_valid`` or ``outer_valid`` counts from that edge on. The top holds its own logic in reset for two more cycles, so both levels leave reset together.
+Every register of the partition leaves reset at the third rising edge of ``core_clk`` after ``rst_n`` rises at its pin, and a transfer at ``fill_valid`` or ``outer_valid`` counts from that edge on. The partition enters reset at the third rising edge after ``rst_n`` falls, and from that edge its outputs other than ``inner_entry`` are low. The top holds its own logic in reset for two more cycles, so both levels leave reset together.
 
 .. list-table::
    :header-rows: 1

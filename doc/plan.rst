@@ -123,6 +123,8 @@ Resets
 
 Each reset input feeds a two-flop synchronizer in its own domain, asserted asynchronously and released synchronously. Every other register uses a synchronous reset from a pipelined reset tree of equal depth to every consumer, because the ASAP7 scan flops have no asynchronous reset. The partitions' ``rst_n`` pins are one stage of that tree. ``fill_tready``, ``fill_credit`` and ``out_tvalid`` are gated by ``core_rst_n`` and ``ring_out_frame`` by ``ring_rst_n`` directly, so they fall even with the clock stopped, and are released only after every register behind them has left reset.
 
+``core_rst_n`` also feeds a second synchronizer on ``ring_clk``. Its output, asserted asynchronously and released one ring cycle after the start request's own synchronizer has settled, stops the ring node from handing a start to a core in reset, whether ``core_clk`` runs or is stopped. The output of the ring reset synchronizer stops handovers in the same way during a ring reset. Neither handshake's acknowledge is cleared by the reset of its own side. The ring's start acknowledge ignores the ring reset, and the core's status acknowledge stops during a core reset, so that a reset of one side never cuts a handshake short. Each status copy takes the counters and ``LAST_JOB_ERROR`` from one core cycle, three cycles behind the events, and ``BUSY`` as 1 when the core was busy in any of those cycles, so a copy that shows ``BUSY`` 0 carries the ended job's count and flag.
+
 Scan
 ~~~~
 
@@ -133,7 +135,7 @@ Synthesis maps every register to a plain flop. After the floorplan each is repla
 * In ``run_reader`` the flops are cut into four strips by x, and each chain takes the flops of one clock gate at a time within its strip, a gate's flops on either side of the inner SRAM column counting as two groups, climbing and descending in rows of 5 um and turning at each change of gate, because every hop between two gated branches needs hold buffers. The flop nearest each ``scan_out`` pin is kept for the end of that chain, and drives the port through the port's buffer, so it must meet the port budget in functional mode.
 * At the top the ``core_clk`` flops are split at their median x. Chains 0 to 3 take the western half in four bands by height, each walked westward from the scan pins under the top logic, then run through ``u_run0``, ``u_run1`` and ``u_run2``. Chains 4 to 7 do the same eastward through ``u_run5``, ``u_run4`` and ``u_run3``, so every chain ends next to the top logic. Each bit synchronizer's two stages stay adjacent, so the first stage feeds only the second.
 
-The flow reads an implementation SDC in which ``scan_en`` is free and its setup dropped, so the scan paths from QN to SI get hold repair at both corners. The sign-off SDCs hold ``scan_en`` at 0 in functional mode and at 1 in shift mode.
+The flow reads an implementation SDC in which ``scan_en`` is free and its setup dropped, so the scan paths from QN to SI get hold repair at both corners. The sign-off SDCs hold ``scan_en`` at 0 in functional mode. In shift mode they leave it free and time it as an input with half the 10 ns period as its budget, against ``core_clk`` at both levels and also against ``ring_clk`` at the top, so its paths to the scan enables and to the clock gates' test enables have setup and hold slacks of their own.
 
 Floorplan
 ---------
@@ -266,7 +268,7 @@ Every ``run_reader`` port except the clock is registered next to its pin, so the
      - 0.5 x 10,000
      - 5,000 ps
 
-The scan enable is held at 0 in functional mode and timed in shift mode. It fans out to every scan flop and clock gate, and the flow buffers it like any other high-fanout net.
+The scan enable is held at 0 in functional mode and timed in shift mode, where the last row applies to it. It fans out to every scan flop and clock gate, and the flow buffers it like any other high-fanout net.
 
 Power
 -----
