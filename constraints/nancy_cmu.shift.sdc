@@ -40,15 +40,19 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Time scan_en against both clocks
 # It is left free, so its paths to the scan enables and to the clock gates'
 # test enables are timed at the shift rate, beside the scan and functional
-# paths. It is budgeted against core_clk above and against ring_clk here.
-# Each register sees it timed against its own clock. The pairings of one
-# clock's budget with the other clock's registers are false paths, because
-# they are the same transition and the crossing bound below is meant for
-# register paths.
+# paths. It is budgeted against core_clk above and against ring_clk here, so
+# each register times it against its own clock. The pairing of one clock's
+# budget with the other clock's registers is the same transition. It is
+# bounded at one shift period, which asks of it what the pairing with its own
+# clock asks, instead of the one-core-period bound of the register crossings
+# below.
 set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
+# Bound scan_en from the core_clk budget to ring_clk
+set_max_delay -ignore_clock_latency $ring_period -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Bound scan_en from the ring_clk budget to core_clk
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Bound the clock domain crossings
 # Every path between the clocks ends at the first stage of a bit_synchronizer
