@@ -17,6 +17,7 @@ module fill_sender (
 
   logic [263:0] lines [MaxLines];
   int line_count = 0;
+  logic [31:0] crc_table [256];
 
   // Blocks of each TID
   int tid_lines [8][$];
@@ -72,10 +73,17 @@ module fill_sender (
     return random_state;
   endfunction
 
+  // Fill the CRC32C table once, because a bitwise loop inlined at every caller makes the bench slow to compile
+  function automatic void fill_crc_table();
+    for (int value = 0; value < 256; value++) begin
+      logic [31:0] crc = value;
+      for (int i = 0; i < 8; i++) crc = crc[0] ? (crc >> 1) ^ 32'h82F6_3B78 : crc >> 1;
+      crc_table[value] = crc;
+    end
+  endfunction
+
   function automatic logic [31:0] crc32c_byte(logic [31:0] crc, logic [7:0] data);
-    crc ^= {24'd0, data};
-    for (int i = 0; i < 8; i++) crc = crc[0] ? (crc >> 1) ^ 32'h82F6_3B78 : crc >> 1;
-    return crc;
+    return crc_table[crc[7:0] ^ data] ^ (crc >> 8);
   endfunction
 
   function automatic logic [255:0] block_beat(int tid, int block, int beat);
@@ -86,6 +94,7 @@ module fill_sender (
   task automatic load(string path);
     logic [31:0] crc;
     int open_first [8];
+    fill_crc_table();
     for (int i = 0; i < MaxLines; i++) lines[i] = '1;
     $readmemh(path, lines);
     line_count = 0;
@@ -178,6 +187,27 @@ module fill_sender (
         tid_lines[t].push_back(line_count);
         line_count++;
       end
+    end
+  endfunction
+
+  // Append an empty block with the last-block flag to run t, with bit 0 of its first beat flipped when bad
+  function automatic void add_empty_block(int t, bit bad);
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    block_first[t].push_back(tid_lines[t].size());
+    block_length[t].push_back(BlockBeats);
+    block_good[t].push_back(!bad);
+    block_final[t].push_back(1);
+    block_held[t].push_back(0);
+    for (int beat = 0; beat < BlockBeats; beat++) begin
+      logic [255:0] data = '0;
+      bit last = beat == BlockBeats - 1;
+      if (last) data[8*27 +: 8] = 8'h01;
+      for (int i = 0; i < 32; i++) if (!(last && i >= 28)) crc = crc32c_byte(crc, data[8*i +: 8]);
+      if (last) data[255:224] = crc ^ 32'hFFFF_FFFF;
+      if (bad && beat == 0) data[0] = 1'b1;
+      lines[line_count] = {1'b0, 3'(t), 3'd0, last, data};
+      tid_lines[t].push_back(line_count);
+      line_count++;
     end
   endfunction
 

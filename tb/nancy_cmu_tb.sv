@@ -11,6 +11,24 @@ module nancy_cmu_tb;
   localparam int RaceGaps = 8;
   localparam int SenderLag = 32;
   localparam int StallBeforeReset = 64;
+  localparam int AddedJobFirst = 100;
+  localparam int EmptyBeats = 16;
+  localparam int RingPs = 4000;
+
+  // Release held beats at core edges 1,666 ps after a ring edge, where core and ring edges stay at least 79 ps apart
+  // for 300 core cycles either side, so that repeated releases see the same order of edges
+  localparam int HandoverPhasePs = 1666;
+  localparam int PhaseTolerancePs = 30;
+  localparam int HandoverResetSteps = 24;
+  localparam int HandoverHold = 30;
+  localparam int HandoverRingBefore = 9;
+  localparam int HandoverRingAfter = 11;
+  localparam int LostJobWait = 200;
+  localparam int StatusResets = 15;
+  localparam int StatusReads = 40;
+  localparam int StatusHold = 150;
+  localparam int StatusSettle = 40;
+  localparam int ShortJobs = 90;
 
   // Allow for the ring node's copy of the core status, which may be about 20 ring cycles old
   localparam realtime StatusAge = 120ns;
@@ -32,6 +50,9 @@ module nancy_cmu_tb;
 
   localparam logic [31:0] IdValue = 32'h434D_5501;
   localparam logic [31:0] JobConfigReset = 32'h0080_3F00;
+  localparam logic [31:0] EmptyJobConfig = 32'h0010_0000;
+  localparam logic [31:0] AllRunsEmptyConfig = 32'h0010_3F00;
+  localparam logic [31:0] ShortJobConfig = 32'h0010_0100;
 
   // Job words of a case
   localparam int WordSnapshotLow = 0;
@@ -183,6 +204,13 @@ module nancy_cmu_tb;
   realtime busy_from = 0;
   bit core_up = 0;
   int release_cycles = 0;
+  int added_jobs = 0;
+  logic [31:0] random_state = 32'h3C6E_F372;
+  realtime core_edge = 0;
+  realtime ring_edge = 0;
+
+  always @(posedge core_clk) core_edge = $realtime;
+  always @(posedge ring_clk) ring_edge = $realtime;
 
   function automatic logic [31:0] job_word(int job, int word);
     return job_words[1 + JobWords * job + word];
@@ -324,19 +352,54 @@ module nancy_cmu_tb;
   end
 
   // Register access
+  //
+  // Every access is made by one process, because Verilator inlines a task at each place that calls it, and the
+  // ring master's wait loop at each of several hundred accesses makes the bench slow to compile
+  bit access_pending = 0;
+  bit access_write = 0;
+  bit access_check = 0;
+  logic [6:0] access_address;
+  logic [31:0] access_data;
+  logic [31:0] access_mask;
+  string access_when;
+
+  initial forever begin
+    logic [31:0] want;
+    wait (access_pending);
+    want = access_data;
+    if (access_write) ring.write(access_address, access_data);
+    else begin
+      ring.read(access_address, access_data);
+      if (access_check && (access_data & access_mask) !== (want & access_mask))
+        fail($sformatf("%s reads %08x, expected %08x (mask %08x)%s", register_name(access_address), access_data, want,
+                       access_mask, access_when));
+    end
+    access_pending = 0;
+  end
+
+  task automatic reg_access(bit write, bit check, logic [6:0] address, logic [31:0] data, logic [31:0] mask,
+                            string when);
+    access_write = write;
+    access_check = check;
+    access_address = address;
+    access_data = data;
+    access_mask = mask;
+    access_when = when;
+    access_pending = 1;
+    wait (!access_pending);
+  endtask
+
   task automatic reg_read(logic [6:0] address, output logic [31:0] value);
-    ring.read(address, value);
+    reg_access(0, 0, address, '0, '0, "");
+    value = access_data;
   endtask
 
   task automatic reg_write(logic [6:0] address, logic [31:0] value);
-    ring.write(address, value);
+    reg_access(1, 0, address, value, '0, "");
   endtask
 
   task automatic reg_check(logic [6:0] address, logic [31:0] want, logic [31:0] mask = '1, string when = "");
-    logic [31:0] value;
-    reg_read(address, value);
-    if ((value & mask) !== (want & mask))
-      fail($sformatf("%s reads %08x, expected %08x (mask %08x)%s", register_name(address), value, want, mask, when));
+    reg_access(0, 1, address, want, mask, when);
   endtask
 
   // Load the three files of a case
@@ -425,7 +488,7 @@ module nancy_cmu_tb;
   endfunction
 
   // Expect the empty block of a job that keeps no entries
-  function automatic void expect_empty_block(int block_size, int job);
+  function automatic void expect_empty_block(int block_size, int job, bit input_error = 0);
     logic [31:0] crc = 32'hFFFF_FFFF;
     for (int b = 0; b < block_size; b++) begin
       logic [255:0] beat = '0;
@@ -433,7 +496,7 @@ module nancy_cmu_tb;
       if (last) beat[8*27 +: 8] = 8'h01;
       for (int i = 0; i < 32; i++) if (!(last && i >= 28)) crc = sender.crc32c_byte(crc, beat[8*i +: 8]);
       if (last) beat[255:224] = crc ^ 32'hFFFF_FFFF;
-      sink.expect_word({last ? 4'h1 : 4'h0, 3'd0, last, beat}, job, b);
+      sink.expect_word({2'd0, last && input_error, last, 3'd0, last, beat}, job, b);
     end
   endfunction
 
@@ -648,6 +711,7 @@ module nancy_cmu_tb;
     bench_reset();
     if (test_name == "hop") ring_hops();
     run_jobs(0, 0);
+    if (test_name == "crc") status_after_short_jobs();
     check_counters(1);
   endtask
 
@@ -844,6 +908,10 @@ module nancy_cmu_tb;
       end
       core_reset_pass(job);
     end
+    start_in_stopped_reset();
+    core_reset_at_handover();
+    status_through_core_reset();
+    check_counters(1);
   endtask
 
   task automatic test_ring_reset();
@@ -906,7 +974,442 @@ module nancy_cmu_tb;
 
     // Start job 2 by a new START
     run_jobs(2, 0);
+    ring_reset_at_handover();
     check_counters(1);
+  endtask
+
+  // Queue the output block of an added empty job
+  function automatic int expect_added_job(bit input_error = 0);
+    int label = AddedJobFirst + added_jobs;
+    added_jobs++;
+    expect_empty_block(EmptyBeats, label, input_error);
+    return label;
+  endfunction
+
+  function automatic void count_added_job();
+    expect_jobs_done++;
+    expect_blocks_out++;
+    expect_last_error = 0;
+  endfunction
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int ring_phase_ps(realtime t);
+    longint ps = longint'((t - ring_edge) * 1000.0);
+    return int'((ps % RingPs + RingPs) % RingPs);
+  endfunction
+
+  task automatic wait_control_clear(string when);
+    logic [31:0] value = 32'h1;
+    for (int poll = 0; poll < 200 && value[0]; poll++) reg_read(RegControl, value);
+    if (value[0]) fail({"CONTROL.START still pending ", when});
+  endtask
+
+  // Wait for the expected output to be complete, and return 0 if it is not within the limit
+  task automatic wait_added_output(int ring_cycles, output bit complete);
+    for (int cycle = 0; cycle < ring_cycles && sink.next_beat < sink.expected_count; cycle++) @(negedge ring_clk);
+    complete = sink.next_beat >= sink.expected_count;
+  endtask
+
+  task automatic run_added_job(string when);
+    bit complete;
+    reg_write(RegControl, 32'h1);
+    wait_control_clear(when);
+    wait_added_output(1000, complete);
+    if (!complete) fail({"an empty job started ", when, " did not end"});
+    count_added_job();
+  endtask
+
+  // Start an empty job, hold its last beat at the east port and leave a second empty job pending behind it
+  task automatic pend_behind_held_beat();
+    int limit = 0;
+    reg_write(RegJobConfig, EmptyJobConfig);
+    void'(expect_added_job());
+    sink.hold_beat = sink.expected_count - 1;
+    reg_write(RegControl, 32'h1);
+    wait_control_clear("for the job ahead of the held beat");
+    reg_write(RegControl, 32'h1);
+    void'(expect_added_job());
+    reg_check(RegControl, 32'h1, '1, " with a job waiting for its last beat");
+    while (limit < 5000 && !(sink.next_beat == sink.hold_beat && out_tvalid)) begin
+      @(negedge core_clk);
+      limit++;
+    end
+    if (limit == 5000) fail("the last beat of the empty job never reached the east port");
+    count_added_job();
+  endtask
+
+  // Choose a core edge at least lead ahead that lies HandoverPhasePs after a ring edge, or the nearest one at
+  // another core period
+  function automatic realtime plan_release(realtime lead);
+    int period_ps = int'(core_period_ns * 1000.0);
+    realtime moved = core_edge;
+    realtime best;
+    int best_offset = RingPs;
+    while (moved < $realtime + lead) moved += period_ps * 1ps;
+    for (int candidate = 0; candidate < 2 * RingPs; candidate++) begin
+      int offset = ring_phase_ps(moved) - HandoverPhasePs;
+      if (offset < 0) offset = -offset;
+      if (offset < best_offset) begin
+        best = moved;
+        best_offset = offset;
+      end
+      if (offset <= PhaseTolerancePs) break;
+      moved += period_ps * 1ps;
+    end
+    return best;
+  endfunction
+
+  // Let the held beat move at the planned core edge
+  task automatic release_held_beat(realtime moved);
+    int period_ps = int'(core_period_ns * 1000.0);
+    int beat = sink.hold_beat;
+    #(moved - 1.5 * period_ps * 1ps - $realtime);
+    sink.hold_beat = -1;
+    #(moved - $realtime + 1ps);
+    if (sink.next_beat != beat + 1) fail("the held beat did not move at the planned core edge");
+  endtask
+
+  // Send back-to-back reads of CONTROL, the first with byte 1 at the given ring edge
+  task automatic send_control_reads(realtime byte1, int count, ref int tags [$]);
+    if (count <= 0) return;
+    #(byte1 - 6ns - $realtime);
+    if (ring.send_bytes.size() != 0) fail("ring busy when a read of CONTROL was to be placed");
+    for (int i = 0; i < count; i++) tags.push_back(ring.send(0, RegControl, 8'd0, 32'h0));
+  endtask
+
+  // Collect placed reads as the ring edge of byte 1, counted from base, and START
+  task automatic collect_control_reads(int tags [$], realtime base, ref int edges [$], ref bit starts [$]);
+    foreach (tags[i]) begin
+      logic [31:0] value;
+      bit was_lost;
+      ring.finish(tags[i], value, was_lost);
+      if (was_lost) continue;
+      edges.push_back(int'((ring.byte1_time[tags[i] % 1024] - base) / 4ns));
+      starts.push_back(value[0]);
+    end
+  endtask
+
+  // Find the last ring edge, counted from the one before the released beat, at which byte 1 of a read of CONTROL
+  // still sees START 1. Every later read sees 0, so the handover comes at the end of the cycle that this read
+  // samples, two edges later.
+  task automatic probe_handover(output int last_one);
+    int first_zero = 40;
+    last_one = -6;
+    while (first_zero - last_one > 1) begin
+      int tags [$];
+      int edges [$];
+      bit starts [$];
+      int first = first_zero - last_one > 6 ? last_one + 1 : (last_one + first_zero) / 2;
+      int count = first_zero - last_one > 6 ? (first_zero - first + 5) / 6 : 1;
+      realtime moved;
+      realtime base;
+      bit complete;
+      pend_behind_held_beat();
+      moved = plan_release(40ns);
+      base = moved - ring_phase_ps(moved) * 1ps;
+      fork
+        release_held_beat(moved);
+        send_control_reads(base + first * 4ns, count, tags);
+      join
+      collect_control_reads(tags, base, edges, starts);
+      foreach (edges[i]) begin
+        if (starts[i] && edges[i] > last_one) last_one = edges[i];
+        if (!starts[i] && edges[i] < first_zero) first_zero = edges[i];
+      end
+      if (last_one >= first_zero || last_one < -5 || first_zero == 40) begin
+        fail($sformatf("CONTROL.START reads 1 up to edge %0d and 0 from edge %0d after the last beat", last_one,
+                       first_zero));
+        break;
+      end
+      wait_added_output(1000, complete);
+      if (!complete) fail("the job pending behind the held beat did not end");
+      count_added_job();
+    end
+    $display("handover: byte 1 at ring edge %0d sees START 1 and at edge %0d sees 0, handover at edge %0d", last_one,
+             last_one + 1, last_one + 2);
+  endtask
+
+  // Check placed reads taken before a reset against the probe
+  function automatic void check_reads_before(int edges [$], bit starts [$], int last_one, realtime base,
+                                             realtime asserted);
+    foreach (edges[i])
+      if (base + edges[i] * 4ns + 8ns <= asserted && starts[i] != (edges[i] <= last_one))
+        fail($sformatf("CONTROL.START reads %0d at ring edge %0d, which the probe did not show", starts[i], edges[i]));
+  endfunction
+
+  // Reset the core at steps of 1 ns after the last beat of a job, with the next start pending and then handed over
+  task automatic core_reset_at_handover();
+    int last_one;
+    probe_handover(last_one);
+    for (int step = 1; step <= HandoverResetSteps; step++) begin
+      int tags [$];
+      int edges [$];
+      bit starts [$];
+      int ones = 0;
+      int zeros = 0;
+      realtime moved;
+      realtime base;
+      realtime handover;
+      realtime asserted;
+      realtime released;
+      bit pending;
+      bit taken;
+      bit expect_run;
+      bit complete;
+      string relation;
+      string where;
+      pend_behind_held_beat();
+      moved = plan_release(40ns);
+      base = moved - ring_phase_ps(moved) * 1ps;
+      handover = base + (last_one + 2) * 4ns;
+      asserted = moved + step * 1ns;
+      fork
+        release_held_beat(moved);
+        send_control_reads(base - 20ns, int'((asserted - base + 20ns + HandoverHold * 4ns) / 24ns) + 2, tags);
+        begin
+          #(asserted - $realtime);
+          core_rst_n = 1'b0;
+          ring.wait_cycles(HandoverHold);
+          release_core();
+          released = $realtime;
+        end
+      join
+      clear_expectations();
+      collect_control_reads(tags, base, edges, starts);
+      check_reads_before(edges, starts, last_one, base, asserted);
+
+      // Count the reads that sample a cycle inside the reset
+      foreach (edges[i]) begin
+        realtime byte1 = base + edges[i] * 4ns;
+        if (byte1 + 4ns >= asserted && byte1 + 12ns <= released) begin
+          if (starts[i]) ones++;
+          else zeros++;
+        end
+      end
+      pending = asserted <= handover - 1ns;
+      taken = asserted >= handover + 5ns;
+      if (asserted < handover) relation = $sformatf("%0.1f ns before", (handover - asserted) / 1ns);
+      else relation = $sformatf("%0.1f ns after", (asserted - handover) / 1ns);
+      where = $sformatf("core reset %0d ns after the last beat, %s the handover", step, relation);
+      if (pending && zeros > 0) fail({where, ": CONTROL.START reads 0 in the reset"});
+      else if (taken && ones > 0) fail({where, ": CONTROL.START reads 1 in the reset"});
+      else if (ones > 0 && zeros > 0) fail({where, ": CONTROL.START changed during the reset"});
+
+      // Expect the pending job to run once the core is out of reset, and a job taken before the reset to be lost
+      expect_run = pending || !taken && ones > 0;
+      if (expect_run) wait_control_clear("after the core reset");
+      wait_added_output(expect_run ? 1000 : LostJobWait, complete);
+      if (expect_run && !complete) fail({where, ": the pending job did not run"});
+      if (!expect_run && complete) fail({where, ": the job taken before the reset ran"});
+      if (!complete) begin
+        reg_check(RegControl, 32'h0, '1, " with no job running after a core reset");
+        if (sink.next_beat != sink.expected_count - EmptyBeats) fail({where, ": part of the lost job came out"});
+        run_added_job("again after the core reset");
+      end else count_added_job();
+      if (complete) $display("core: reset %0d ns after the last beat, %s the handover, START read %0d in reset, job ran",
+                             step, relation, ones > 0);
+      else $display("core: reset %0d ns after the last beat, %s the handover, START read %0d in reset, job lost",
+                    step, relation, ones > 0);
+    end
+    check_counters(0);
+  endtask
+
+  // Reset the ring at steps of 1 ns around the handover of a pending start
+  task automatic ring_reset_at_handover();
+    int last_one;
+    probe_handover(last_one);
+    for (int step = -HandoverRingBefore; step < HandoverRingAfter; step++) begin
+      int tags [$];
+      int edges [$];
+      bit starts [$];
+      realtime moved;
+      realtime base;
+      realtime asserted;
+      real offset;
+      bit cancel;
+      bit run;
+      bit complete;
+      pend_behind_held_beat();
+      moved = plan_release(40ns);
+      base = moved - ring_phase_ps(moved) * 1ps;
+      offset = step + 0.5;
+      asserted = base + (last_one + 2) * 4ns + offset * 1ns;
+      fork
+        release_held_beat(moved);
+        send_control_reads(base - 20ns, int'((asserted - base - 8ns) / 24ns), tags);
+        begin
+          #(asserted - $realtime);
+          ring_rst_n = 1'b0;
+        end
+      join
+      ring.wait_cycles(6);
+      release_ring();
+      collect_control_reads(tags, base, edges, starts);
+      check_reads_before(edges, starts, last_one, base, asserted);
+
+      // Expect a start still pending at the reset to be cancelled, and one handed over to run
+      cancel = offset <= -1.0;
+      run = offset >= 5.0;
+      wait_added_output(LostJobWait, complete);
+      if (cancel && complete)
+        fail($sformatf("ring reset %0.1f ns before the handover, with START still 1: the cancelled job ran", -offset));
+      if (run && !complete)
+        fail($sformatf("ring reset %0.1f ns after the handover: the job handed over did not run", offset));
+      if (!complete) begin
+        reg_check(RegControl, 32'h0, '1, " after a start cancelled by ring reset");
+        reg_check(RegStatus, 32'h0, 32'h1, " after a start cancelled by ring reset");
+        if (sink.next_beat != sink.expected_count - EmptyBeats) fail("output beats from a start cancelled by ring reset");
+        reg_write(RegJobConfig, EmptyJobConfig);
+        run_added_job("again after the ring reset");
+      end else count_added_job();
+      if (complete) $display("ring: reset %0.1f ns from the handover, the job ran", offset);
+      else $display("ring: reset %0.1f ns from the handover, the start was cancelled and written again", offset);
+    end
+    check_counters(0);
+  endtask
+
+  // Write a job and its START during a core reset with core_clk stopped
+  task automatic start_in_stopped_reset();
+    logic [31:0] value;
+    reg_check(RegStatus, 32'h0, 32'h1, " before the core reset with core_clk stopped");
+    reg_check(RegControl, 32'h0, '1, " before the core reset with core_clk stopped");
+    @(negedge core_clk);
+    core_clock_on = 0;
+    #1ns;
+    core_rst_n = 1'b0;
+    $display("core: core_clk stopped, then reset asserted");
+    #1ns;
+    sender.rewind(0);
+    clear_expectations();
+    expect_jobs(0);
+    start_job(0);
+    repeat (4) reg_check(RegControl, 32'h1, '1, " after START written in core reset with core_clk stopped");
+    core_clock_on = 1;
+    repeat (6) @(posedge core_clk);
+    release_core();
+    wait_start_taken(0);
+
+    // Start the job again if it is not running, so that the rest of the run goes on
+    ring.wait_cycles(40);
+    reg_read(RegStatus, value);
+    if (!value[0] && sink.next_beat == job_sink_first[0]) begin
+      fail("job 0: the START written during the core reset was not taken after it");
+      reg_write(RegControl, 32'h1);
+      wait_start_taken(0);
+    end
+    wait_output(0, int'(job_word(0, WordBeats)));
+    close_job(0);
+    run_jobs(1, 0);
+  endtask
+
+  // Check that the status copy holds its values through a core reset
+  task automatic status_through_core_reset();
+    reg_write(RegJobConfig, AllRunsEmptyConfig);
+    for (int pass = 0; pass < StatusResets; pass++) begin
+      int tags [$];
+      bit addresses [$];
+      realtime asserted;
+      realtime released;
+      int held = 0;
+      int cleared = 0;
+      int wrong_reads = 0;
+      string first_wrong = "";
+      bit zero_seen [2] = '{0, 0};
+      logic [31:0] kept [2];
+      int offset_ps = int'(next_random() % (24 * RingPs));
+      for (int r = 0; r < 6; r++) sender.add_empty_block(r, 0);
+      void'(expect_added_job());
+      run_added_job("with an empty block on every run");
+      wait_jobs_done(expect_jobs_done);
+      kept = '{sender.blocks_accepted, expect_jobs_done};
+      reg_check(RegBlocksIn, kept[0], '1, " before the core reset");
+
+      // Read BLOCKS_IN and JOBS_DONE back to back through the reset and after it
+      for (int i = 0; i < StatusReads; i++) begin
+        addresses.push_back(i % 2);
+        tags.push_back(ring.send(0, i % 2 ? RegJobsDone : RegBlocksIn, 8'd0, 32'h0));
+      end
+      #(offset_ps * 1ps);
+      core_rst_n = 1'b0;
+      asserted = $realtime;
+      ring.wait_cycles(StatusHold);
+      release_core();
+      released = $realtime;
+      clear_expectations();
+      foreach (tags[i]) begin
+        logic [31:0] value;
+        logic [31:0] want;
+        bit was_lost;
+        realtime sampled;
+        string name = addresses[i] ? "JOBS_DONE" : "BLOCKS_IN";
+        string wrong = "";
+        ring.finish(tags[i], value, was_lost);
+        sampled = ring.byte1_time[tags[i] % 1024] + 4ns;
+        want = kept[addresses[i]];
+        if (sampled + 8ns <= released) begin
+          if (value != want && sampled < asserted) wrong = $sformatf("%s reads %0d before a core reset", name, value);
+          else if (value != want)
+            wrong = $sformatf("%s reads %0d %0.0f ns into a core reset, expected the %0d copied before it", name,
+                              value, (sampled - asserted) / 1ns, want);
+          else if (sampled >= asserted) held++;
+        end else begin
+          if (value != 0 && (value != want || zero_seen[addresses[i]]))
+            wrong = $sformatf("%s reads %0d after a core reset", name, value);
+          else if (value != 0 && sampled >= released + StatusSettle * 4ns)
+            wrong = $sformatf("%s still reads %0d %0.0f ns after a core reset", name, value, (sampled - released) / 1ns);
+          if (value == 0) begin
+            zero_seen[addresses[i]] = 1;
+            cleared++;
+          end
+        end
+        if (wrong != "" && first_wrong == "") first_wrong = wrong;
+        if (wrong != "") wrong_reads++;
+      end
+      if (wrong_reads > 0) fail($sformatf("%s (%0d of %0d reads wrong)", first_wrong, wrong_reads, StatusReads));
+      $display("core: reset %0.3f ns into the reads, %0d reads held the copy in reset, %0d read 0 after it",
+               offset_ps / 1000.0, held, cleared);
+    end
+  endtask
+
+  // Poll STATUS after each of many short jobs on run 0, most of which end on a CRC error in their only block
+  task automatic status_after_short_jobs();
+    int errors_seen = 0;
+    reg_write(RegJobConfig, ShortJobConfig);
+    for (int j = 0; j < ShortJobs; j++) begin
+      bit bad = next_random() % 4 != 0;
+      int label = expect_added_job(bad);
+      logic [31:0] value = 32'h1;
+      int polls = 0;
+      sender.add_empty_block(0, bad);
+      expect_crc_errors += int'(bad);
+      ring.wait_cycles(int'(next_random() % 16));
+      reg_write(RegControl, 32'h1);
+      wait_control_clear($sformatf("for short job %0d", label));
+
+      // Poll STATUS back to back until BUSY reads 0
+      while (value[0] && polls < 400) begin
+        reg_read(RegStatus, value);
+        polls++;
+      end
+      if (value[0]) fail($sformatf("job %0d: STATUS.BUSY still 1 after %0d reads", label, polls));
+      else if (value[1] !== bad && bad)
+        fail($sformatf("job %0d: the first STATUS read with BUSY 0 has LAST_JOB_ERROR 0 after a CRC error", label));
+      else if (value[1] !== bad)
+        fail($sformatf("job %0d: the first STATUS read with BUSY 0 has LAST_JOB_ERROR 1 after a good job", label));
+      if (sink.next_beat < sink.expected_count)
+        fail($sformatf("job %0d: STATUS.BUSY reads 0 before the last output beat", label));
+      if (bad) errors_seen++;
+      count_added_job();
+      reg_write(RegStatus, 32'h2);
+    end
+    $display("crc: %0d short jobs, %0d with a CRC error, STATUS checked as each ended", ShortJobs, errors_seen);
+    check_counters(0);
   endtask
 
   task automatic test_config();
@@ -1054,6 +1557,7 @@ module nancy_cmu_tb;
     sender.random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     sink.random_state = 32'h7F4A_7C15 ^ (seed * 32'h0100_0193 + 3);
     ring.random_state = 32'h2545_F491 ^ (seed * 32'h0001_0003 + 7);
+    random_state = 32'h3C6E_F372 ^ (seed * 32'h0100_0007 + 5);
     sender.beat_interleave = interleave == "beat";
     sender.random_order = order == "random";
     sender.gap_percent = gap;
@@ -1067,6 +1571,12 @@ module nancy_cmu_tb;
       $display("fill: %0d blocks for TIDs 6 and 7 added", discard);
     end
     limit = (40_000.0 + 6.0 * real'(sender.line_count + sink.file_count) * core_period_ns + 20_000.0 * job_count) * 1ns;
+    case (test_name)
+      "core_reset": limit += 2_000ns * (HandoverResetSteps + StatusResets + 8);
+      "ring_reset": limit += 2_000ns * (HandoverRingBefore + HandoverRingAfter + 8);
+      "crc": limit += 1_000ns * ShortJobs;
+      default: ;
+    endcase
     if ($value$plusargs("timeout_ns=%f", limit)) limit = limit * 1ns;
     watchdog(limit);
 

@@ -32,6 +32,7 @@ module ring_master (
   logic [8:0] send_bytes [$];
   int send_tags [$];
   int ring_in_tag = -1;
+  int drive_position = 0;
   bit hold = 0;
   bit idle_noise = 0;
   logic [31:0] random_state = 32'h0BAD_5EED;
@@ -39,6 +40,7 @@ module ring_master (
 
   // Results by tag
   bit done [Tags];
+  realtime byte1_time [Tags];
   bit lost [Tags];
   logic [31:0] read_value [Tags];
 
@@ -138,6 +140,8 @@ module ring_master (
   // Drive queued bytes, or idle bytes between packets
   always @(posedge clk) begin
     if (!hold && send_bytes.size() > 0) begin
+      drive_position = send_bytes[0][8] ? 0 : drive_position + 1;
+      if (drive_position == 1 && send_tags[0] >= 0) byte1_time[send_tags[0] % Tags] = $realtime;
       {ring_in_frame, ring_in_data} <= send_bytes.pop_front();
       ring_in_tag <= send_tags.pop_front();
     end else begin

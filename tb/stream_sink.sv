@@ -25,6 +25,7 @@ module stream_sink (
 
   // Settings from the top
   int stall_percent = 0;
+  int hold_beat = -1;
   logic [31:0] random_state = 32'h8765_4321;
 
   longint cycle = 0;
@@ -145,7 +146,9 @@ module stream_sink (
         waiting_payload = {out_tdata, out_tkeep, out_tlast, out_tuser};
       end
 
-      if (stall_percent > 0 && int'(next_random() % 100) < stall_percent) begin
+      // Keep a chosen beat waiting at the port until the top clears hold_beat
+      if (next_beat == hold_beat) out_tready <= 1'b0;
+      else if (stall_percent > 0 && int'(next_random() % 100) < stall_percent) begin
         out_tready <= 1'b0;
         stall_cycles++;
       end else out_tready <= 1'b1;

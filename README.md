@@ -33,11 +33,15 @@ Both levels pass the sign-off command (SIGNOFF PASS), but the release is **not s
 
 ## RTL freeze
 
-The RTL is frozen at commit `9fe8f57`, from which every database from r04 to r06 is built. A later RTL change needs a reason from a report, a review or a failing test. One has been made since:
+The RTL is frozen at commit `9fe8f57`, from which every database from r04 to r06 is built. A later RTL change needs a reason from a report, a review or a failing test. These have been made since:
 
 | commit | change | reason |
 |---|---|---|
 | `70c929f` | `reset_pipeline` keeps its registers (`(* keep *)` on its process) | synthesis had merged the top's thirteen equal reset pipelines into one register, whose net reached every synchronously reset register of the top in one cycle and missed setup by 283 ps at the east station (r07) |
+| `1962dca` | the ring node stops start handovers as soon as `core_rst_n` or `ring_rst_n` is asserted, through a new view of `core_rst_n` on `ring_clk` (asserted asynchronously, released one ring cycle after the request synchronizer) and the ring reset synchronizer's output | a start pending at a core reset, or written during one with `core_clk` stopped, was handed to the core in reset and lost; a ring reset just before the handover did not cancel the pending start (testbench runs `core_reset` and `ring_reset`, r17) |
+| `1962dca` | the ring's start acknowledge takes no ring reset, and the held configuration follows the registers until the handover and then holds while the acknowledge is high | found by reasoning, not by a test: a ring reset right after a handover cleared the acknowledge two ring cycles later, which a core clock below about 375 MHz can miss, and the held copy's clock gate would otherwise have been enabled by the asynchronous handover gating |
+| `1962dca` | the core's status acknowledge stops during a core reset instead of clearing, and no copy is loaded in reset | a core reset cleared the acknowledge while the ring's request was high, so the copy was reloaded with cleared counters while the ring node could be capturing it (testbench run `core_reset`, r17) |
+| `1962dca`, `2382ac7` | `LAST_JOB_ERROR` enters the status copy three cycles late, as far as `JOBS_DONE`, and the copied `BUSY` reads 1 while the core is busy or was in those cycles | the read that first showed `BUSY` 0 after a job with an input error could show `LAST_JOB_ERROR` 0 (testbench run `crc`, r17) |
 
 | outline | width | height | area |
 |---|---|---|---|
