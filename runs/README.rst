@@ -324,6 +324,26 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 0
      - 0 router markers
      - 194,937
+   * - r17
+     - ``a1fe3d1``
+     - run_reader
+     - from an empty build folder to the ECO database, sign-off ``--record`` (twice, the second at ``e177515``)
+     - +7.6 (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 21,872 (54.18%)
+   * - r17
+     - ``a1fe3d1``
+     - nancy_cmu
+     - new RTL of the start and status handshakes, to GDS, ECO started
+     - -29.6 (global route estimate), +7.2 (ECO repair on sign-off parasitics)
+     - -29.6 (global route estimate)
+     - +0.4 (ECO repair, FF)
+     - 0
+     - 0 router markers before the ECO
+     - 194,937
 
 Records
 -------
@@ -345,3 +365,4 @@ Records
 * `r14: the top's ECO, its routing and the fill valid decode <r14_top_eco.rst>`_
 * `r15: the decode stage on the routed top, the u_run2 hop and release 1.0 <r15_decode_stage.rst>`_
 * `r16: a build from an empty build folder, and the deck over the whole die <r16_empty_build.rst>`_
+* `r17: start and status handshakes against resets, scan_en timed in shift mode <r17_handshake_resets.rst>`_

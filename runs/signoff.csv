@@ -45,11 +45,11 @@ run_reader_eco,cell_area_um2,5209.2
 run_reader_eco,core_area_um2,21241.9
 run_reader_eco,die_area_um2,21872.3
 run_reader_eco,excepted_endpoints,0
-run_reader_eco,exceptions,2
+run_reader_eco,exceptions,1
 run_reader_eco,hold_slack_ns,0.009499
 run_reader_eco,period_ns,1.111
 run_reader_eco,power_mw,20.5003
 run_reader_eco,setup_slack_ns,0.007641
 run_reader_eco,synth_cells,33555
-run_reader_eco,timed_endpoints,22470
+run_reader_eco,timed_endpoints,27408
 run_reader_eco,wire_length_um,324353
