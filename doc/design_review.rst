@@ -40,8 +40,8 @@ The implementation plan was reviewed twice before RTL, by reading it against the
    * - R6
      - A configuration toggle loses or invents a commit across a reset of either side, and a snapshot written byte by byte is captured half old.
      - high
-     - Four-phase start handshake, started by the core when idle and answered by the ring node only for a pending start, from a holding register that ring writes and ring resets cannot change while the request is high.
-     - Bench runs ``ring_reset`` and ``core_reset``.
+     - Four-phase start handshake, started by the core when idle and answered by the ring node only for a pending start, from a holding register that ring writes and ring resets cannot change while the acknowledge is high. The ring node hands over no start while either reset is asserted, and neither acknowledge is cleared by the reset of its own side.
+     - Bench runs ``ring_reset`` and ``core_reset``, with resets stepped across a start handover and a START written in a core reset with ``core_clk`` stopped.
    * - R7
      - A 2,048-byte output block fed back as input is closed at beat 63 or joined to the next, and sizes over 4 KiB or not a multiple of 32 cannot be built.
      - medium
