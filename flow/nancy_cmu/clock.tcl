@@ -455,10 +455,28 @@ estimate_parasitics -placement
 # about 1.5 ps of setup a ps. Each of these registers moves to the cluster
 # buffer within 20 um of it that arrives earliest, if that gains 4 ps at SS.
 # Moving them to the long leaf net ahead of the cluster buffer, tried first,
-# made them 15 ps later with 100 ps of clock slew.
+# made them 15 ps later with 100 ps of clock slew. Clusters behind a clock
+# gate are skipped, because these registers must load at every edge. In r17
+# beat_valid[5] went to a cluster of the west station's gated data clock.
+proc gated_tree {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
 set clusters {}
 foreach inst [$block getInsts] {
-    if {[string match clock_split_* [$inst getName]]} {
+    if {[string match clock_split_* [$inst getName]] && ![gated_tree [[$inst findITerm A] getNet]]} {
         lassign [$inst getLocation] x y
         lappend clusters [list [$inst getName] [microns $x] [microns $y] \
             [corner_arrival [list [get_pins [$inst getName]/Y]] WC]]
