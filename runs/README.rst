@@ -337,12 +337,22 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
    * - r17
      - ``a1fe3d1``
      - nancy_cmu
-     - new RTL of the start and status handshakes, to GDS, ECO started
+     - new RTL of the start and status handshakes, to GDS; sign-off of the routed database failed equivalence at ``beat_valid[5]`` (moved onto a gated clock), ECO stopped
      - -29.6 (global route estimate), +7.2 (ECO repair on sign-off parasitics)
      - -29.6 (global route estimate)
-     - +0.4 (ECO repair, FF)
+     - -46.5 (sign-off before the ECO, FF), +0.4 (ECO repair, FF)
      - 0
      - 0 router markers before the ECO
+     - 194,937
+   * - r17
+     - ``ab12b58``
+     - nancy_cmu
+     - second build from the clock stage, with the fill valid registers kept off gated clusters; not finished in this run
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
      - 194,937
 
 Records

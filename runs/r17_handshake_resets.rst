@@ -1,7 +1,7 @@
 r17: start and status handshakes against resets, scan_en timed in shift mode
 ============================================================================
 
-This run rebuilt both levels after an RTL change to the control ring's start and status handshakes and a change to the shift-mode SDCs. The build folder was empty again, so the partition was built from synthesis as well, from a clean clone with ``make NUM_CORES=10 run_reader-abstract run_reader-views``, and the top from commit ``a1fe3d1`` with ``make NUM_CORES=10 nancy_cmu-final`` and then ``make NUM_CORES=10 signoff-nancy_cmu_eco``.
+This run rebuilt both levels after an RTL change to the control ring's start and status handshakes and a change to the shift-mode SDCs. The build folder was empty again, so the partition was built from synthesis as well, from a clean clone with ``make NUM_CORES=10 run_reader-abstract run_reader-views``, and the top from commit ``a1fe3d1`` with ``make NUM_CORES=10 nancy_cmu-final`` and then ``make NUM_CORES=10 signoff-nancy_cmu_eco``. A fault in the top's clock stage (below) made a second top build from the clock stage necessary, at commit ``ab12b58``.
 
 Causes and fixes
 ----------------
@@ -50,21 +50,21 @@ Results
      - setup +4,376 ps at SS (to ``u_decoder/u_head_gate.u_icg/SE``), hold +43.7 ps at FF
    * - top global route, wire length and setup after repair
      - 962,259 um, +0.1 ps
-     - 963,359 um, -29.6 ps at ``u_fill_mid_station.u_data_gate.u_icg/ENA``
+     - first build: 963,359 um, -29.6 ps at ``u_fill_mid_station.u_data_gate.u_icg/ENA``
    * - top detailed routing, violations by round
      - 19,931  3,214  2,317  89  4  1  1  0
-     - 19,091  3,069  2,229  63  4  4  0
-   * - top ``scan_en`` in shift mode, routed database before the ECO
+     - first build: 19,091  3,069  2,229  63  4  4  0
+   * - top ``scan_en`` in shift mode, first build, routed database before the ECO
      - not timed
      - setup +3,403 ps at SS (ring_clk, ``u_ring_node/counter[24]``), hold +90.7 ps at FF (core_clk)
 
-The partition's RTL did not change, so its layout repeated r11 and r16 round by round. ``signoff run signoff/run_reader_eco.toml -j 4 --record`` ran twice, at 16:21 and, after the final testbench had been committed, at 18:12, and both ended with ``SIGNOFF PASS run_reader_eco: 28 passed``. Only two recorded figures changed: 27,408 timed endpoints instead of 22,470, because shift mode now times the scan enables and the clock gates' test enables, and 1 exception instead of 2, since the case analysis on ``scan_en`` is gone. The ``scan_en`` figures above come from the sign-off's parasitics and the committed shift SDCs, in a short OpenSTA session of their own, because sign-off reports only the worst paths. The top's figures are of its routed database before the ECO, with the partition's ECO views.
+The partition's RTL did not change, so its layout repeated r11 and r16 round by round. ``signoff run signoff/run_reader_eco.toml -j 4 --record`` ran twice, at 16:21 and, after the final testbench had been committed, at 18:12, and both ended with ``SIGNOFF PASS run_reader_eco: 28 passed``. Only two recorded figures changed: 27,408 timed endpoints instead of 22,470, because shift mode now times the scan enables and the clock gates' test enables, and 1 exception instead of 2, since the case analysis on ``scan_en`` is gone. The ``scan_en`` figures above come from the sign-off's parasitics and the committed shift SDCs, in a short OpenSTA session of their own, because sign-off reports only the worst paths. The top's figures are of its first build (see below), routed, before the ECO, with the partition's ECO views.
 
 On the new RTL and testbench, ``signoff run signoff/nancy_cmu.toml --only design,bench,mutants,coverage`` passes: 12 runs, 985 of 985 lines and 389 of 389 branches, 26 of 30 and 17 of 20 mutants caught. The survivors (``stream_buffer`` of ``u_run0`` and ``u_run5``, whose outer inputs are tied to an ended stream, bit 19 of a counter, the west end source's reset, one merge compare term) lie outside this change, and no test was added for them in this run.
 
 .. figure:: pictures/nancy_cmu_r17_route.png
 
-   The r17 top, routed before its ECO (``scripts/layout_picture.tcl``).
+   The first r17 top build, routed, before its ECO (``scripts/layout_picture.tcl``).
 
 Stage times
 -----------
@@ -74,7 +74,7 @@ Stage times
 
    * - stage
      - run_reader
-     - nancy_cmu
+     - nancy_cmu, first build
    * - synthesis
      - 58 s
      - 76 s
@@ -95,13 +95,32 @@ Stage times
      - 122 s
    * - ECO, its routing, report and GDS
      - 1,029 s
-     - started at 17:27, see below
+     - started at 17:27, stopped at 19:52 with the first build
    * - sign-off of the ECO database (``-j 4``)
      - 1,883 s
      - not run
 
+The first top build: a fill valid register on a gated clock
+------------------------------------------------------------
+
+To have the top's figures before its ECO, ``signoff run signoff/nancy_cmu.toml -j 5`` ran on the first top build while its ECO was routing. ``crossings`` (10 of 10, the new synchronizer included), ``bench``, ``structure`` and ``placement`` passed, but the routed netlist was wrong::
+
+    FAIL  equiv        5 of 6 items passed, 387 s
+            fail registers: 1 of 10425 registers' next states differ from the synthesised netlist: u_fill_west_station.beat_valid[5]
+    FAIL  rtl          5 of 6 items passed, 505 s
+            fail registers: 1 of 10427 registers' next states differ from the RTL: u_fill_mid_station.beat_valid_in
+    ERROR power        0 of 1 items passed, 565 s
+            error run: the workload test=workload fails on the final netlist: BENCH FAIL: stopped after 41 errors
+
+The clock stage moves each fill valid register to the earliest cluster buffer within 20 um, for hold at the fill port. In this build the earliest one near ``beat_valid[5]`` belonged to the west station's gated data clock, so the register loaded only when that gate was open::
+
+    clock: u_fill_west_station.beat_valid\[5\]$_SDFF_PN0_ moved to clock_split_clknet_leaf_7_u_fill_west_station_data_clk_1, 15.8 ps earlier at WC
+
+Nothing in the step excluded gated trees, and in r12 to r16 no gated cluster happened to be the earliest. The step now skips every cluster whose clock passes a clock gate (commit ``ab12b58``). On the first build's clock database the test marks all data clock clusters of the west station as gated and the port register taps as ungated. The sign-off run and the ECO of the first build were stopped, and the top was built again from its clock stage. The first build's other failures (hold at FF down to -46.5 ps in the root merge node's scan paths, slew up to 0.343 ns on 12 pins, LVS against the partition's ECO GDS) are what its ECO stage repairs, and were not looked at further.
+
 Not run
 -------
 
-* The top's ECO took seven stages off five partition taps and clocked the six fill valid registers 16.5 to 18.8 ps ahead of the mean at SS, and its repair ended at +7.2 ps setup and +0.4 ps hold on the sign-off parasitics. Its routing runs stopped on pins without access points, as in r14, and it was still routing when this run had to end. The decode stage, the top's sign-off, the flat timing and ``make checks`` did not run on the new top, so no top figure in this record is a sign-off figure.
+* The first build's ECO took seven stages off five partition taps and clocked the six fill valid registers 16.5 to 18.8 ps ahead of the mean at SS, and its repair ended at +7.2 ps setup and +0.4 ps hold on the sign-off parasitics. Its routing runs stopped twice on pins without access points (``u_version_filter/previous_key[123]`` SI, a ``u_root_west_buffer`` SE pin), and each run took 30 to 40 minutes. It was stopped with the first build. The ``[frozen]`` exceptions in ``signoff/nancy_cmu_eco.toml`` are the cells that this ECO changed, and must be compared with what the second build's ECO changes.
+* The second top build, from its clock stage, was started at 19:56 and had not reached its ECO when this run had to end. The top's ECO, decode stage and sign-off, the flat timing and ``make checks`` did not run on a top with the new RTL, so no top figure in this record is a sign-off figure.
 * ``make drc-whole`` did not run.

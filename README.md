@@ -2,15 +2,15 @@
 
 nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controller, in ASAP7 at 900 MHz. It takes six sorted runs of 4 KiB data blocks from one 256-bit fill stream, merges them by key, keeps the versions that live snapshots can still see, drops bottommost tombstones, and writes new prefix-compressed data blocks with restart points, fence keys and a CRC32C to the flash write path. It is built as six placements of one hardened partition, `run_reader` (CRC check, double buffer of four 64 x 256 SRAMs, entry decoder and one merge node each), around the top logic of `nancy_cmu` (root merge node, version filter, block builder, stations and control ring node), in a strip of about 6:1.
 
-![nancy_cmu routed in r17, before its ECO: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_r17_route.png)
+![nancy_cmu routed in r15, with the RTL before the handshake changes: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_route.png)
 
-The release is **not signed off** at the present RTL. The RTL of the control ring's start and status handshakes changed at commit `1962dca` (see RTL freeze). The partition's RTL did not change: it was built again in run r17, repeated r11 round by round, and its ECO database (`build/run_reader/eco`) passes `signoff run signoff/run_reader_eco.toml` (SIGNOFF PASS, 28 checks, now with `scan_en` timed in shift mode). The top `nancy_cmu` with the new RTL was routed in r17 with no router marker, and its scripted ECO was started, but its ECO, decode stage and sign-off, the flat timing and the project's own checks have not run on it yet, and `signoff/pending` lists it. The top's figures below marked r13 to r15 are of the RTL before `1962dca`, built with the same scripts: that database passed `signoff run signoff/nancy_cmu_eco.toml --record` (SIGNOFF PASS, 30 checks, setup +5.4 ps at SS, hold +4.9 ps at FF), and flat timing across both levels met at SS and FF. The whole-die DRC that `make signoff` runs since r16 fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
+The release is **not signed off** at the present RTL. The RTL of the control ring's start and status handshakes changed at commit `1962dca` (see RTL freeze). The partition's RTL did not change: it was built again in run r17, repeated r11 round by round, and its ECO database (`build/run_reader/eco`) passes `signoff run signoff/run_reader_eco.toml` (SIGNOFF PASS, 28 checks, now with `scan_en` timed in shift mode). The top `nancy_cmu` with the new RTL was routed in r17, but sign-off found one fill valid register moved onto a gated clock by the clock stage, which is now fixed, and the top is being built again from its clock stage. Its ECO, decode stage and sign-off, the flat timing and the project's own checks have not run on a top with the new RTL, and `signoff/pending` lists it. The top's figures below marked r13 to r15 are of the RTL before `1962dca`, built with the same scripts: that database passed `signoff run signoff/nancy_cmu_eco.toml --record` (SIGNOFF PASS, 30 checks, setup +5.4 ps at SS, hold +4.9 ps at FF), and flat timing across both levels met at SS and FF. The whole-die DRC that `make signoff` runs since r16 fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11, again in r17). nancy_cmu ECO database, sign-off: +5.4 ps (r15, RTL before `1962dca`); r17 top with the new RTL: +7.2 ps in its ECO's repair, not signed off | r11, r15, r17 |
+| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11, again in r17). nancy_cmu ECO database, sign-off: +5.4 ps (r15, RTL before `1962dca`); r17 top with the new RTL: not signed off | r11, r15, r17 |
 | hold at SS and FF | met | run_reader ECO database, sign-off: +9.5 ps at the worst corner (r11). nancy_cmu ECO database, sign-off: +4.9 ps at FF (`fill_tid[1]` into `beat_valid[4]`), +21.8 ps at SS | r11, r15 |
 | sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 28 checks passed, r17). nancy_cmu: SIGNOFF PASS on its ECO database after the decode stage with the RTL before `1962dca` (`signoff/nancy_cmu_eco.toml --record`, 30 checks passed, r15); not yet run on the r17 top | r15, r17 |
 | port skew at port registers | 55.6 ps | run_reader 22.2 ps (r11). nancy_cmu 25.5 ps at SS, 18.3 ps at FF (r15) | r11, r15 |
@@ -27,7 +27,7 @@ The release is **not signed off** at the present RTL. The RTL of the control rin
 | static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu ECO database: 1.84% (12.9 mV) on VDD and 1.74% on VSS at the worst node, fed at the 110 bump points of the sign-off configuration (r15) | r11, r15 |
 | DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu ECO database: no router marker, the routing check passes, LVS passes, and DRC passes on the 400 of 1,998 windows that the sign-off samples (r15). The kit has no antenna rules. Whole-die deck (`make drc-whole`) on the partition's ECO GDS: 55,000 markers, all in rules that the flow's `gcd` breaks, inside kit cells that give them alone, or allowed with a reason, but 2 markers of `M4.W.5` at the pin of `inner_entry[156]` (r16). Not yet run on the top | r11, r15, r16 |
 | scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11); 8 x 4,929 to 4,931 and 1 x 498 flops, shift passes on the top's r15 ECO netlist with the partition's. The four-state reset simulation passes on the same netlists | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, r11, r15 |
-| `scan_en` in shift mode | setup and hold met at 100 MHz | run_reader ECO database: setup +4,376 ps at SS, hold +43.7 ps at FF. r17 top, routed before its ECO: setup +3,403 ps at SS, hold +90.7 ps at FF. Not yet in flat timing | r17 |
+| `scan_en` in shift mode | setup and hold met at 100 MHz | run_reader ECO database: setup +4,376 ps at SS, hold +43.7 ps at FF. First r17 top build, routed before its ECO: setup +3,403 ps at SS, hold +90.7 ps at FF. Not yet in flat timing | r17 |
 | flat timing across both levels | met at SS and FF | setup +1.0 ps at SS (`fill_tvalid` into `beat_valid[4]`); hold +3.5 ps at FF; shift mode meets at SS and FF | `scripts/flat_timing.sh`, r15 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
 | mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 17, run_reader 28 and 19 | testbench record, commit `f6291f2` |
@@ -86,7 +86,7 @@ This is what continuous integration runs. It checks the model, that the bench ca
 `signoff/pending` holds two rows, `drc_whole`, the first item below, and `nancy_cmu_rebuild`, the second. The items below are weaknesses or work that has not been done. The run records give the figures.
 
 - Sign-off runs the kit's deck on a sample of the top's 10 um windows (400 of 1,998 in r15). `make drc-whole` runs it over the whole die. On the partition's ECO GDS it fails on 2 markers of `M4.W.5` (minimum M4 width), a 40 nm via landing at the pin of `inner_entry[156]` on the east edge, whose pin shape lies on the pin datatype that the deck does not read (r16). It has not run in full on the top, where it would take about 36 CPU hours in its present form. One stripe of the top's routed GDS before its ECO also gave markers of `V6.M7.AUX.2`, `V7.M8.AUX.2` at the top's grid vias and a few of `M6.S.2` and `M6.S.3`, rules that `gcd` does not break (r16).
-- The top with the RTL of `1962dca` was routed in r17 (0 router markers) and its ECO started. Its ECO, decode stage and sign-off, the flat timing, the project's checks (scan shift, four-state reset, latencies, Vt mix) and the hand-off views have not run on it. The top's figures in this file marked r13 to r15 are of the earlier RTL.
+- The top with the RTL of `1962dca` was routed in r17 (0 router markers), and sign-off of that first build failed equivalence and the gate-level workload at `beat_valid[5]`, which its clock stage had moved onto a gated clock. The stage was fixed (commit `ab12b58`) and the top is being built again from its clock stage. Its ECO, decode stage and sign-off, the flat timing, the project's checks (scan shift, four-state reset, latencies, Vt mix) and the hand-off views have not run on a top with the new RTL. The `[frozen]` exceptions of `signoff/nancy_cmu_eco.toml` list the cells that the first build's ECO changed. The top's figures in this file marked r13 to r15 are of the earlier RTL.
 - The thinnest margins are the fill valid decode of the west station: setup +5.4 ps at SS and hold +4.9 ps at FF in the top's sign-off, and +1.0 ps of setup in flat timing, which counts the port delays from another register. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
 - The partition's fast timing view puts the `inner_entry` outputs of `u_run2` about 9 ps later than the flat netlist does (r14), so the top's ECO reads the hops into the root with more hold than flat timing. The decode stage gives that hop 14 ps of hold at the top to cover it (86 BUFx2).
 - Within an ECO's own session the router stalls at a few hundred markers (about 500 in r13 and r14, 296 in r15), and the DRT-1231 on the scan enable pin of `u_block_builder/packer/out_data[164]` recurs in every ECO session. The stages unroute the net at such a pin and start again, and a second session on the written database routes clean (`flow/nancy_cmu/eco_route.tcl`).
