@@ -347,12 +347,12 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
    * - r17
      - ``ab12b58``
      - nancy_cmu
-     - second build from the clock stage, with the fill valid registers kept off gated clusters; not finished in this run
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - second build from the clock stage, with the fill valid registers kept off gated clusters, to GDS
+     - -25.6 (global route estimate)
+     - -25.6 (global route estimate)
+     - not run
+     - 0
+     - 0 router markers
      - 194,937
 
 Records

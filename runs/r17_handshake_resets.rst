@@ -122,5 +122,5 @@ Not run
 -------
 
 * The first build's ECO took seven stages off five partition taps and clocked the six fill valid registers 16.5 to 18.8 ps ahead of the mean at SS, and its repair ended at +7.2 ps setup and +0.4 ps hold on the sign-off parasitics. Its routing runs stopped twice on pins without access points (``u_version_filter/previous_key[123]`` SI, a ``u_root_west_buffer`` SE pin), and each run took 30 to 40 minutes. It was stopped with the first build. The ``[frozen]`` exceptions in ``signoff/nancy_cmu_eco.toml`` are the cells that this ECO changed, and must be compared with what the second build's ECO changes.
-* The second top build, from its clock stage, was started at 19:56 and had not reached its ECO when this run had to end. The top's ECO, decode stage and sign-off, the flat timing and ``make checks`` did not run on a top with the new RTL, so no top figure in this record is a sign-off figure.
+* The second top build, from its clock stage (360 s), routing (3,945 s, violations by round 19,228  2,887  2,191  88  6  6  0, global route 963,312 um with -25.6 ps at ``u_fill_mid_station.u_data_gate.u_icg/ENA``) and final stage (110 s), reached GDS at 21:09, with ``beat_valid[5]`` on the west port register tap's cluster. It was not signed off, and its ECO was not started. The top's ECO, decode stage and sign-off, the flat timing and ``make checks`` did not run on a top with the new RTL, so no top figure in this record is a sign-off figure.
 * ``make drc-whole`` did not run.

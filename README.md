@@ -4,7 +4,7 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![nancy_cmu routed in r15, with the RTL before the handshake changes: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_route.png)
 
-The release is **not signed off** at the present RTL. The RTL of the control ring's start and status handshakes changed at commit `1962dca` (see RTL freeze). The partition's RTL did not change: it was built again in run r17, repeated r11 round by round, and its ECO database (`build/run_reader/eco`) passes `signoff run signoff/run_reader_eco.toml` (SIGNOFF PASS, 28 checks, now with `scan_en` timed in shift mode). The top `nancy_cmu` with the new RTL was routed in r17, but sign-off found one fill valid register moved onto a gated clock by the clock stage, which is now fixed, and the top is being built again from its clock stage. Its ECO, decode stage and sign-off, the flat timing and the project's own checks have not run on a top with the new RTL, and `signoff/pending` lists it. The top's figures below marked r13 to r15 are of the RTL before `1962dca`, built with the same scripts: that database passed `signoff run signoff/nancy_cmu_eco.toml --record` (SIGNOFF PASS, 30 checks, setup +5.4 ps at SS, hold +4.9 ps at FF), and flat timing across both levels met at SS and FF. The whole-die DRC that `make signoff` runs since r16 fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
+The release is **not signed off** at the present RTL. The RTL of the control ring's start and status handshakes changed at commit `1962dca` (see RTL freeze). The partition's RTL did not change: it was built again in run r17, repeated r11 round by round, and its ECO database (`build/run_reader/eco`) passes `signoff run signoff/run_reader_eco.toml` (SIGNOFF PASS, 28 checks, now with `scan_en` timed in shift mode). The top `nancy_cmu` with the new RTL was routed in r17, but sign-off found one fill valid register moved onto a gated clock by the clock stage, which is now fixed, and the top was built again from its clock stage to GDS (0 router markers). Its ECO, decode stage and sign-off, the flat timing and the project's own checks have not run on a top with the new RTL, and `signoff/pending` lists it. The top's figures below marked r13 to r15 are of the RTL before `1962dca`, built with the same scripts: that database passed `signoff run signoff/nancy_cmu_eco.toml --record` (SIGNOFF PASS, 30 checks, setup +5.4 ps at SS, hold +4.9 ps at FF), and flat timing across both levels met at SS and FF. The whole-die DRC that `make signoff` runs since r16 fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
 
 ## Targets and results
 
@@ -86,7 +86,7 @@ This is what continuous integration runs. It checks the model, that the bench ca
 `signoff/pending` holds two rows, `drc_whole`, the first item below, and `nancy_cmu_rebuild`, the second. The items below are weaknesses or work that has not been done. The run records give the figures.
 
 - Sign-off runs the kit's deck on a sample of the top's 10 um windows (400 of 1,998 in r15). `make drc-whole` runs it over the whole die. On the partition's ECO GDS it fails on 2 markers of `M4.W.5` (minimum M4 width), a 40 nm via landing at the pin of `inner_entry[156]` on the east edge, whose pin shape lies on the pin datatype that the deck does not read (r16). It has not run in full on the top, where it would take about 36 CPU hours in its present form. One stripe of the top's routed GDS before its ECO also gave markers of `V6.M7.AUX.2`, `V7.M8.AUX.2` at the top's grid vias and a few of `M6.S.2` and `M6.S.3`, rules that `gcd` does not break (r16).
-- The top with the RTL of `1962dca` was routed in r17 (0 router markers), and sign-off of that first build failed equivalence and the gate-level workload at `beat_valid[5]`, which its clock stage had moved onto a gated clock. The stage was fixed (commit `ab12b58`) and the top is being built again from its clock stage. Its ECO, decode stage and sign-off, the flat timing, the project's checks (scan shift, four-state reset, latencies, Vt mix) and the hand-off views have not run on a top with the new RTL. The `[frozen]` exceptions of `signoff/nancy_cmu_eco.toml` list the cells that the first build's ECO changed. The top's figures in this file marked r13 to r15 are of the earlier RTL.
+- The top with the RTL of `1962dca` was routed in r17 (0 router markers), and sign-off of that first build failed equivalence and the gate-level workload at `beat_valid[5]`, which its clock stage had moved onto a gated clock. The stage was fixed (commit `ab12b58`) and the top was built again from its clock stage to GDS. Its ECO, decode stage and sign-off, the flat timing, the project's checks (scan shift, four-state reset, latencies, Vt mix) and the hand-off views have not run on a top with the new RTL. The `[frozen]` exceptions of `signoff/nancy_cmu_eco.toml` list the cells that the first build's ECO changed. The top's figures in this file marked r13 to r15 are of the earlier RTL.
 - The thinnest margins are the fill valid decode of the west station: setup +5.4 ps at SS and hold +4.9 ps at FF in the top's sign-off, and +1.0 ps of setup in flat timing, which counts the port delays from another register. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
 - The partition's fast timing view puts the `inner_entry` outputs of `u_run2` about 9 ps later than the flat netlist does (r14), so the top's ECO reads the hops into the root with more hold than flat timing. The decode stage gives that hop 14 ps of hold at the top to cover it (86 BUFx2).
 - Within an ECO's own session the router stalls at a few hundred markers (about 500 in r13 and r14, 296 in r15), and the DRT-1231 on the scan enable pin of `u_block_builder/packer/out_data[164]` recurs in every ECO session. The stages unroute the net at such a pin and start again, and a second session on the written database routes clean (`flow/nancy_cmu/eco_route.tcl`).
