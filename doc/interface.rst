@@ -461,7 +461,7 @@ The outer inputs of ``u_run0`` and ``u_run5`` are driven by a small source in th
 Partition cases
 ~~~~~~~~~~~~~~~
 
-Every register of the partition leaves reset at the third rising edge of ``core_clk`` after ``rst_n`` rises at its pin, and a transfer at ``fill_valid`` or ``outer_valid`` counts from that edge on. The partition enters reset at the third rising edge after ``rst_n`` falls, and from that edge its outputs other than ``inner_entry`` are low. The top holds its own logic in reset for two more cycles, so both levels leave reset together.
+Every register of the partition leaves reset at the third rising edge of ``core_clk`` after ``rst_n`` rises at its pin, and a transfer at ``fill_valid`` or ``outer_valid`` counts from that edge on. The partition enters reset at the third rising edge after ``rst_n`` falls, and from that edge its outputs other than ``inner_entry`` and the scan outputs are low. The top holds its own logic in reset for two more cycles, so both levels leave reset together.
 
 .. list-table::
    :header-rows: 1

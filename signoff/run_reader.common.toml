@@ -38,3 +38,9 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# Partition bench at the ports of run_reader
+[[extra_bench]]
+top = "run_reader_tb"
+files = ["tb/run_reader_tb.sv"]
+plusargs = ["+test=jobs +outer_delay=2", "+test=jobs +seed=3 +stall=30 +gap=20", "+test=reset"]

@@ -1001,7 +1001,8 @@ module nancy_cmu_tb;
 
   function automatic int ring_phase_ps(realtime t);
     longint ps = longint'((t - ring_edge) * 1000.0);
-    return int'((ps % RingPs + RingPs) % RingPs);
+    longint period = longint'(RingPs);
+    return int'((ps % period + period) % period);
   endfunction
 
   task automatic wait_control_clear(string when);
@@ -1332,8 +1333,8 @@ module nancy_cmu_tb;
 
       // Read BLOCKS_IN and JOBS_DONE back to back through the reset and after it
       for (int i = 0; i < StatusReads; i++) begin
-        addresses.push_back(i % 2);
-        tags.push_back(ring.send(0, i % 2 ? RegJobsDone : RegBlocksIn, 8'd0, 32'h0));
+        addresses.push_back(i[0]);
+        tags.push_back(ring.send(0, i[0] ? RegJobsDone : RegBlocksIn, 8'd0, 32'h0));
       end
       #(offset_ps * 1ps);
       core_rst_n = 1'b0;
