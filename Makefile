@@ -319,7 +319,7 @@ signoff-nancy_cmu_eco: signoff-nancy_cmu run_reader-views
 # routed ECO database, and route the nets that this touches
 # The stage edits the ECO's database in place, so it runs once for each ECO
 # database and set of its own scripts.
-decode_inputs = flow/nancy_cmu/eco_decode.tcl flow/nancy_cmu/decode_balance.tcl flow/nancy_cmu/eco_route.tcl
+decode_inputs = flow/nancy_cmu/eco_decode.tcl flow/nancy_cmu/decode_balance.tcl flow/nancy_cmu/route_session.tcl
 
 .PHONY: nancy_cmu-eco-decode
 nancy_cmu-eco-decode: $(BUILD)/nancy_cmu/eco/decode.done
@@ -330,12 +330,12 @@ $(BUILD)/nancy_cmu/keys/eco-decode: $(BUILD)/nancy_cmu/keys/eco FORCE
 $(BUILD)/nancy_cmu/eco/decode.done: $(BUILD)/nancy_cmu/keys/eco-decode | $(BUILD)/nancy_cmu/eco/results/6_final.gds
 	signoff run signoff/nancy_cmu_eco.toml --only parasitics --out $(BUILD)/signoff/nancy_cmu_eco_extracted
 	$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/nancy_cmu/eco_decode.tcl RUN_LOG_NAME_STEM=6_eco_decode \
-		ECO_OUT_ODB=$(BUILD)/nancy_cmu/eco/results/6_1_fill.odb ECO_DRC_REPORT=$(BUILD)/nancy_cmu/eco/reports/eco_drc.rpt \
+		ECO_OUT_ODB=$(BUILD)/nancy_cmu/eco/results/6_1_fill.odb \
 		ECO_SPEF_SLOW=$(BUILD)/signoff/nancy_cmu_eco_extracted/parasitics/SS.spef \
 		ECO_SPEF_FAST=$(BUILD)/signoff/nancy_cmu_eco_extracted/parasitics/FF.spef
-	$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/nancy_cmu/eco_route.tcl \
+	$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/nancy_cmu/route_session.tcl \
 		RUN_LOG_NAME_STEM=6_eco_decode_route ECO_OUT_ODB=$(BUILD)/nancy_cmu/eco/results/6_1_fill.odb \
-		ECO_DRC_REPORT=$(BUILD)/nancy_cmu/eco/reports/eco_drc.rpt
+		ECO_DRC_REPORT=$(BUILD)/nancy_cmu/eco/reports/decode_drc.rpt
 	$(call orfs,nancy_cmu,/eco) $(nancy_cmu_eco_settings) do-6_report do-gds
 	touch $@
 

@@ -113,44 +113,10 @@ foreach name [dict keys $touched] {
 }
 puts "eco decode: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Route, and again without the nets at pins that lost their access points
-# The router computes access points only for the cells on the nets that it
-# routes, and a later round that rips up a neighbouring net can reach one
-# without them. In r15 the first run stopped so in its third round on the
-# scan enable pin of u_block_builder/packer/out_data[164], as in r13 and r14.
-set routed 0
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log $::env(LOG_DIR)/6_eco_decode_route_$attempt.log
-    if {![catch {tee -file $log "detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 20 -verbose 1"} message]} {
-        set routed 1
-        break
-    }
-    set channel [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {[llength $pins] == 0} {
-        error $message
-    }
-    foreach {match pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin]]
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco decode: routing run $attempt stopped at $pin, [$net getName] to route again"
-    }
-}
-if {!$routed} {
-    error "eco decode: routing stopped three times"
-}
-
-# Fill and connect the supplies again
-filler_placement $::env(FILL_CELLS)
+# Leave the touched nets to a routing session of their own
+# Routed in this session, the r15 decode stage stopped once on a pin without
+# access points (DRT-1231), and the r18 ECO three times in four runs, so
+# flow/nancy_cmu/route_session.tcl routes them.
 global_connect
 write_db $::env(ECO_OUT_ODB)
