@@ -354,6 +354,16 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 0
      - 0 router markers
      - 194,937
+   * - r18
+     - ``8396256``
+     - nancy_cmu
+     - ECO and decode stage on the second r17 build, signed off (SIGNOFF PASS); the four-state reset simulation fails
+     - +2.6 (sign-off, SS)
+     - 0
+     - +0.3 (sign-off, FF)
+     - 0
+     - 0 router markers, sampled deck passes
+     - 194,937
 
 Records
 -------
@@ -376,3 +386,4 @@ Records
 * `r15: the decode stage on the routed top, the u_run2 hop and release 1.0 <r15_decode_stage.rst>`_
 * `r16: a build from an empty build folder, and the deck over the whole die <r16_empty_build.rst>`_
 * `r17: start and status handshakes against resets, scan_en timed in shift mode <r17_handshake_resets.rst>`_
+* `r18: the top's ECO at the new RTL, a partition bench, and an unknown at the east port <r18_top_eco_reset_xcheck.rst>`_

@@ -1,6 +1,6 @@
 # Layout picture of a database
 
-# usage: xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl with PICTURE_ODB and PICTURE_PNG set
+# usage: QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl with PICTURE_ODB and PICTURE_PNG set
 read_db $::env(PICTURE_ODB)
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
 

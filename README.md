@@ -2,35 +2,35 @@
 
 nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controller, in ASAP7 at 900 MHz. It takes six sorted runs of 4 KiB data blocks from one 256-bit fill stream, merges them by key, keeps the versions that live snapshots can still see, drops bottommost tombstones, and writes new prefix-compressed data blocks with restart points, fence keys and a CRC32C to the flash write path. It is built as six placements of one hardened partition, `run_reader` (CRC check, double buffer of four 64 x 256 SRAMs, entry decoder and one merge node each), around the top logic of `nancy_cmu` (root merge node, version filter, block builder, stations and control ring node), in a strip of about 6:1.
 
-![nancy_cmu routed in r15, with the RTL before the handshake changes: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_route.png)
+![nancy_cmu after its ECO and decode stage in r18: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_r18_eco.png)
 
-The release is **not signed off** at the present RTL. The RTL of the control ring's start and status handshakes changed at commit `1962dca` (see RTL freeze). The partition's RTL did not change: it was built again in run r17, repeated r11 round by round, and its ECO database (`build/run_reader/eco`) passes `signoff run signoff/run_reader_eco.toml` (SIGNOFF PASS, 28 checks, now with `scan_en` timed in shift mode). The top `nancy_cmu` with the new RTL was routed in r17, but sign-off found one fill valid register moved onto a gated clock by the clock stage, which is now fixed, and the top was built again from its clock stage to GDS (0 router markers). Its ECO, decode stage and sign-off, the flat timing and the project's own checks have not run on a top with the new RTL, and `signoff/pending` lists it. The top's figures below marked r13 to r15 are of the RTL before `1962dca`, built with the same scripts: that database passed `signoff run signoff/nancy_cmu_eco.toml --record` (SIGNOFF PASS, 30 checks, setup +5.4 ps at SS, hold +4.9 ps at FF), and flat timing across both levels met at SS and FF. The whole-die DRC that `make signoff` runs since r16 fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
+The release is **not signed off** at the present RTL, because one of the project's own checks fails. Both levels pass the sign-off command on their ECO databases with the RTL of commit `1962dca` (run r18): `run_reader` with SIGNOFF PASS, 28 checks, and `nancy_cmu` with SIGNOFF PASS, 29 checks (setup +2.6 ps at SS, hold +0.3 ps at FF). Flat timing across both levels meets at SS and FF, and scan shift, the latencies, utilization and the Vt mix pass. The four-state reset simulation (`scripts/reset_xcheck.py`) fails: `out_tvalid`, `out_tlast` and `out_tuser` stay unknown after reset, because the control ring's start acknowledge has no reset since `1962dca` and holds the core's start request at X in the netlist. Silicon starts from a known value and the handshake then settles, but the check cannot show that. The fix is an RTL change in the ring node and a new top build, and `signoff/pending` lists it as `reset_xcheck`. The whole-die DRC that `make signoff` runs fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11, again in r17). nancy_cmu ECO database, sign-off: +5.4 ps (r15, RTL before `1962dca`); r17 top with the new RTL: not signed off | r11, r15, r17 |
-| hold at SS and FF | met | run_reader ECO database, sign-off: +9.5 ps at the worst corner (r11). nancy_cmu ECO database, sign-off: +4.9 ps at FF (`fill_tid[1]` into `beat_valid[4]`), +21.8 ps at SS | r11, r15 |
-| sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 28 checks passed, r17). nancy_cmu: SIGNOFF PASS on its ECO database after the decode stage with the RTL before `1962dca` (`signoff/nancy_cmu_eco.toml --record`, 30 checks passed, r15); not yet run on the r17 top | r15, r17 |
-| port skew at port registers | 55.6 ps | run_reader 22.2 ps (r11). nancy_cmu 25.5 ps at SS, 18.3 ps at FF (r15) | r11, r15 |
-| clock slew | 60 ps at TT | run_reader 50.2 ps (r11). nancy_cmu 50.5 ps (r15) | r11, r15 |
+| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11, again in r17 and r18). nancy_cmu ECO database, sign-off: +2.6 ps (`fill_tvalid` into the west station's data clock gate) | r11, r18 |
+| hold at SS and FF | met | run_reader ECO database, sign-off: +9.5 ps at the worst corner (r11). nancy_cmu ECO database, sign-off: +0.3 ps at FF (`fill_tdata[44]` into `beat_data[44]`), +26.0 ps at SS | r11, r18 |
+| sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 28 checks passed, r18, with the partition bench). nancy_cmu: SIGNOFF PASS on its ECO database after the decode stage (`signoff/nancy_cmu_eco.toml --record`, 29 checks passed, r18) | r18 |
+| port skew at port registers | 55.6 ps | run_reader 22.2 ps (r11). nancy_cmu 27.9 ps at SS, 19.1 ps at FF (r18) | r11, r18 |
+| clock slew | 60 ps at TT | run_reader 50.2 ps (r11). nancy_cmu 55.2 ps (r18) | r11, r18 |
 | sustained rate | at least 0.85 input entries a cycle | 0.989 at `ENTRY_BUFFER_DEPTH` = 2 | bench `+test=workload`, commit `9fe8f57` |
 | one run alone through every hop (bench case `hop`: 2,000 entries in run 0 alone, all kept, 4 KiB output blocks, `out_tready` high) | at least 0.85 input entries a cycle | 0.969 | bench `+test=hop`, commit `9e22acd` |
-| fill latency | 6 cycles | 3 (runs 0 to 2) and 4 (runs 3 to 5, `u_run5` included), in simulation of the r15 top ECO netlist with the r11 partition ECO netlist | `scripts/latency.py`, r15 |
-| output latency | 4 cycles | 2, in simulation of the same netlists | `scripts/latency.py`, r15 |
+| fill latency | 6 cycles | 3 (runs 0 to 2) and 4 (runs 3 to 5, `u_run5` included), in simulation of the r18 top ECO netlist with the r11 partition ECO netlist | `scripts/latency.py`, r18 |
+| output latency | 4 cycles | 2, in simulation of the same netlists | `scripts/latency.py`, r18 |
 | partition utilization | 54% | 54.18% routed after the ECO (53.95% before it) | r11, `scripts/utilization.tcl` |
 | die | a strip of about 6:1 | 1,107.344 x 176.04 um (6.3:1); partition 155.52 x 140.64 um | r11 |
 | partition cells | about 23,000 | 33,555 synthesized at depth 2, the accepted depth nearest the estimate; 37,748 placed after scan, clock tree, hold repair and ECO | r11 |
 | top cells | about 15,000 | 41,495 synthesized, 56,705 placed with scan, 62,506 after the clock tree with 207 hold buffers; 51,757 routed, taps and fill aside | r08, r09 |
-| SLVT share | at most 32% of cells | 0% (LVT only) in both levels and in the whole design, on the r11 partition and r15 top ECO databases | `scripts/vt_mix.tcl`, r15 |
-| static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu ECO database: 1.84% (12.9 mV) on VDD and 1.74% on VSS at the worst node, fed at the 110 bump points of the sign-off configuration (r15) | r11, r15 |
-| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu ECO database: no router marker, the routing check passes, LVS passes, and DRC passes on the 400 of 1,998 windows that the sign-off samples (r15). The kit has no antenna rules. Whole-die deck (`make drc-whole`) on the partition's ECO GDS: 55,000 markers, all in rules that the flow's `gcd` breaks, inside kit cells that give them alone, or allowed with a reason, but 2 markers of `M4.W.5` at the pin of `inner_entry[156]` (r16). Not yet run on the top | r11, r15, r16 |
-| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11); 8 x 4,929 to 4,931 and 1 x 498 flops, shift passes on the top's r15 ECO netlist with the partition's. The four-state reset simulation passes on the same netlists | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, r11, r15 |
-| `scan_en` in shift mode | setup and hold met at 100 MHz | run_reader ECO database: setup +4,376 ps at SS, hold +43.7 ps at FF. First r17 top build, routed before its ECO: setup +3,403 ps at SS, hold +90.7 ps at FF. Not yet in flat timing | r17 |
-| flat timing across both levels | met at SS and FF | setup +1.0 ps at SS (`fill_tvalid` into `beat_valid[4]`); hold +3.5 ps at FF; shift mode meets at SS and FF | `scripts/flat_timing.sh`, r15 |
+| SLVT share | at most 32% of cells | 0% (LVT only) in both levels and in the whole design, on the r11 partition and r18 top ECO databases | `scripts/vt_mix.tcl`, r18 |
+| static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu ECO database: 1.84% (12.9 mV) on VDD and 1.74% on VSS at the worst node, fed at the 110 bump points of the sign-off configuration (r18) | r11, r18 |
+| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu ECO database: no router marker, the routing check passes, LVS passes, and DRC passes on the windows that the sign-off samples (r18). The kit has no antenna rules. Whole-die deck (`make drc-whole`) on the partition's ECO GDS: 55,000 markers, all in rules that the flow's `gcd` breaks, inside kit cells that give them alone, or allowed with a reason, but 2 markers of `M4.W.5` at the pin of `inner_entry[156]` (r16). Not yet run on the top | r11, r16, r18 |
+| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11); 8 x 4,929 to 4,931 and 1 x 499 flops, shift passes on the top's r18 ECO netlist with the partition's. The four-state reset simulation fails on the same netlists: `out_tvalid`, `out_tlast` and `out_tuser` stay unknown after reset (r18, pending row `reset_xcheck`) | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, r11, r18 |
+| `scan_en` in shift mode | setup and hold met at 100 MHz | run_reader ECO database: setup +4,376 ps at SS, hold +43.7 ps at FF (r17). Flat timing across both levels in shift mode: worst `scan_en` setup +3,459 ps at SS (into `u_run2`), and every shift path meets hold at FF (+1.6 ps worst) | r17, r18 |
+| flat timing across both levels | met at SS and FF | setup +6.5 ps at SS; hold +1.6 ps at FF; shift mode meets at SS and FF | `scripts/flat_timing.sh`, r18 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
-| mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 17, run_reader 28 and 19 | testbench record, commit `f6291f2` |
+| mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 17; run_reader 29 and 20 with the partition bench at its own ports (28 and 19 by the top bench alone) | r18 sign-off |
 
 ## RTL freeze
 
@@ -79,19 +79,20 @@ This is what continuous integration runs. It checks the model, that the bench ca
 
 `make final` builds both levels to GDS, and `make run_reader-final` or `make nancy_cmu-final` one of them, through the stages `synth`, `floorplan`, `place`, `cts`, `route` and `final`. Each stage is redone only when the content of its inputs changes, so a fresh checkout with a kept build folder rebuilds nothing. `make signoff` extracts each routed level as sign-off does, repairs it by its timing ECO (`make run_reader-eco`, `make nancy_cmu-eco`, written under `build/LEVEL/eco/`; the top's ECO ends with a second routing session, and its decode stage `make nancy_cmu-eco-decode` then balances the fill valid decode on the routed database's extraction), signs off each ECO database with `signoff/LEVEL_eco.toml` (`SIGNOFF_FLAGS=--record` writes the verdicts to `runs/signoff.csv`), and then runs `make checks`, the project's own checks: utilization, Vt mix, scan shift through every chain, the four-state reset simulation, both latencies in netlist simulation, and flat timing across both levels. `make handoff` then collects the views of each level's ECO database (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at SS, TT and FF, and SDC by mode) and the partition's port budgets under `build/handoff/`, with checksums that show the partition views read by the top's ECO to be the handed-off files. `make bus-plan RUN=NAME` writes the bus plan (`doc/bus_plan.rst`) from the top's ECO database, the flat timing and the measured latencies. `make drc-whole`, the last step of `make signoff`, runs the flow's KLayout deck over the whole die of each level's ECO GDS (`scripts/drc_whole_die.py`), because sign-off runs it on a sample of a large die's windows. It runs the deck flat on 40 um stripes in parallel (`DRC_JOBS`, 8 by default), with the latch-up rule in a stricter form over the whole die, and fails on a marker of a rule that the flow's own design `gcd` does not break, unless the marker lies inside one kit cell whose layout alone gives it.
 
-`make -j2 signoff` runs the partition's ECO and sign-off beside the top's flow. From an empty build folder the partition takes about 40 minutes to GDS and 17 more for its ECO, and the top about 80 minutes to GDS beside it (r17, on a machine of its own; r16 took 70 minutes and 3 hours on a shared one). The top's ECO, its decode stage and its sign-off add about four and a half hours (r14, r15), so a build from empty does not fit in one working session of 8 hours; the stages are kept in the build folder by content key and resume there.
+`make -j2 signoff` runs the partition's ECO and sign-off beside the top's flow. From an empty build folder the partition takes about 40 minutes to GDS and 17 more for its ECO, and the top about 80 minutes to GDS beside it (r17, on a machine of its own; r16 took 70 minutes and 3 hours on a shared one). The top's ECO, its decode stage and its sign-off add about five hours (r18: 3.3 hours, 51 minutes and 43 minutes), so a build from empty does not fit in one working session of 8 hours; the stages are kept in the build folder by content key and resume there.
 
 ## Open items
 
-`signoff/pending` holds two rows, `drc_whole`, the first item below, and `nancy_cmu_rebuild`, the second. The items below are weaknesses or work that has not been done. The run records give the figures.
+`signoff/pending` holds two rows, `drc_whole`, the first item below, and `reset_xcheck`, the second. The items below are weaknesses or work that has not been done. The run records give the figures.
 
 - Sign-off runs the kit's deck on a sample of the top's 10 um windows (400 of 1,998 in r15). `make drc-whole` runs it over the whole die. On the partition's ECO GDS it fails on 2 markers of `M4.W.5` (minimum M4 width), a 40 nm via landing at the pin of `inner_entry[156]` on the east edge, whose pin shape lies on the pin datatype that the deck does not read (r16). It has not run in full on the top, where it would take about 36 CPU hours in its present form. One stripe of the top's routed GDS before its ECO also gave markers of `V6.M7.AUX.2`, `V7.M8.AUX.2` at the top's grid vias and a few of `M6.S.2` and `M6.S.3`, rules that `gcd` does not break (r16).
-- The top with the RTL of `1962dca` was routed in r17 (0 router markers), and sign-off of that first build failed equivalence and the gate-level workload at `beat_valid[5]`, which its clock stage had moved onto a gated clock. The stage was fixed (commit `ab12b58`) and the top was built again from its clock stage to GDS. Its ECO, decode stage and sign-off, the flat timing, the project's checks (scan shift, four-state reset, latencies, Vt mix) and the hand-off views have not run on a top with the new RTL. The `[frozen]` exceptions of `signoff/nancy_cmu_eco.toml` list the cells that the first build's ECO changed. The top's figures in this file marked r13 to r15 are of the earlier RTL.
-- The thinnest margins are the fill valid decode of the west station: setup +5.4 ps at SS and hold +4.9 ps at FF in the top's sign-off, and +1.0 ps of setup in flat timing, which counts the port delays from another register. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
+- The four-state reset simulation fails on the r18 netlists (`out_tvalid`, `out_tlast`, `out_tuser` unknown after reset). The ring node's start acknowledge has no reset, so that a ring reset cannot withdraw a start already handed over, and in the netlist it and the core's start request hold each other at X. Clearing the acknowledge while the ring node's view of `core_rst_n` is asserted would keep that property, since the core discards a start handed over before its reset. That RTL change and the top build after it have not been made. The same simulation with the top's RTL passes, because an `if` on X takes its `else` branch there.
+- The thinnest margins are at the fill port: setup +2.6 ps at SS (`fill_tvalid` into the west station's data clock gate) and hold +0.3 ps at FF (`fill_tdata[44]`) in the top's r18 sign-off. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
 - The partition's fast timing view puts the `inner_entry` outputs of `u_run2` about 9 ps later than the flat netlist does (r14), so the top's ECO reads the hops into the root with more hold than flat timing. The decode stage gives that hop 14 ps of hold at the top to cover it (86 BUFx2).
-- Within an ECO's own session the router stalls at a few hundred markers (about 500 in r13 and r14, 296 in r15), and the DRT-1231 on the scan enable pin of `u_block_builder/packer/out_data[164]` recurs in every ECO session. The stages unroute the net at such a pin and start again, and a second session on the written database routes clean (`flow/nancy_cmu/eco_route.tcl`).
+- Within an ECO's own session the router stalls (about 500 markers in r13 and r14, 296 in r15, 1,692 in r18) or stops on pins without access points (DRT-1231, three runs of four in r18, 20 minutes each), and a second session on the written database routes clean (`flow/nancy_cmu/eco_route.tcl`). The decode stage now routes only in a session of its own (`flow/nancy_cmu/route_session.tcl`, r18). The top's ECO stage still routes in its own session first, which took about 2.5 of its 3.3 hours in r18, and should leave its nets to the second session at the next top build.
 - `flow/nancy_cmu/eco.tcl` keeps its own copies of the decode procedures, which `flow/nancy_cmu/decode_balance.tcl` holds in the later form that the decode stage uses, so that the ECO's stage key still matches the r14 database that it made.
 - Detailed routing in an ECO still visits the whole level in its first rounds: the partition's ECO took 26 minutes on 5 threads for 1,325 nets, and each routing run of the top's decode stage about 25 minutes for 208 nets.
 - Both levels are well above the cell estimates: the partition at 33,555 cells synthesized against 23,000, the top at 41,454 against 15,000 (decoder aligner, block packer, five-entry hop buffers, CRC steps).
 - A ring reset leaves the bytes of a packet in passage zero at the ring output, and the next status copy after a ring reset sets `LAST_JOB_ERROR` again. The interface specification describes both as they are; the RTL is frozen.
-- Mutant survivors that no input at the ports can show are listed in the testbench record of the run records.
+- Mutant survivors that no input at the ports can show are explained in the testbench notes (`tb/README.rst`, Logic that no port can observe). Bit 19 of `ENTRIES_OUT` can be shown but needs about 524,288 output entries, and is not tested.
+
