@@ -672,6 +672,7 @@ module nancy_cmu (
         .ring_in_frame           (ring_in_frame),
         .ring_out_data           (ring_out_data),
         .ring_out_frame_register (ring_out_frame_register),
+        .core_reset_n            (core_reset_ring_sync_n),
         .handover_enable         (handover_enable),
         .start_request           (start_request),
         .start_acknowledge       (start_acknowledge),

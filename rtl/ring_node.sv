@@ -10,6 +10,7 @@ module ring_node (
     output logic [7:0]       ring_out_data,
     output logic             ring_out_frame_register,
 
+    input  logic             core_reset_n,
     input  logic             handover_enable,
     input  logic             start_request,
     output logic             start_acknowledge,
@@ -268,10 +269,15 @@ module ring_node (
         end
     end
 
-    // The acknowledge follows the request and takes no reset, so a ring reset
-    // cannot withdraw a start that has been handed over before the core saw it.
+    // The acknowledge follows the request and takes no ring reset, so a ring
+    // reset cannot withdraw a start that has been handed over before the core
+    // saw it. A core reset clears it, because the core discards a start handed
+    // over before its reset, and without this clear the acknowledge and the
+    // core's request would hold each other unknown after power-up.
     always_ff @(posedge clk) begin
-        if (start_copy) begin
+        if (!core_reset_n) begin
+            start_acknowledge <= 1'b0;
+        end else if (start_copy) begin
             start_acknowledge <= 1'b1;
         end else if (!start_request_sync) begin
             start_acknowledge <= 1'b0;

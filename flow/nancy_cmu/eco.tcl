@@ -18,16 +18,6 @@ proc global_route {args} {
     global_route_strict {*}$args
 }
 
-# Hold the detailed router to the top's signal layers
-# It otherwise takes the global router's range, which reaches M8, and this
-# OpenROAD takes the range only from set_routing_layers.
-rename detailed_route detailed_route_unbounded
-proc detailed_route {args} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    detailed_route_unbounded {*}$args
-}
-
 # Take late sinks off long buffer chains
 # Slew repair at global route buffered some wide fanout nets as chains rather
 # than trees. In r12 the east station's slot gates took their enables from the
@@ -529,83 +519,22 @@ proc insert_buffer {args} {
     insert_buffer_plain {*}$args
 }
 
-# Route again the nets at pins that lose their access points, or at markers
-# The r11 ECO stopped in its third routing round with DRT-1231 on two scan
-# pins of untouched nets (u_block_builder/packer/last_key[79] SI), and the
-# r13 ECO on u_block_builder/packer/out_data[164] SE. The nets at such pins
-# lose their wires and the router starts again. The r13 retry then stood at
-# 503 markers from its fifth round to its tenth, most of them at the top
-# logic's gated clock nets, while a fresh start of the router on that result
-# went on to 173. So a run that ends with markers starts again once more with
-# the nets at its markers unrouted, as long as the count falls, and at most
-# four runs are made.
-proc destroy_wires {names} {
-    set block [ord::get_db_block]
-    set nets 0
-    foreach name [lsort -unique $names] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "eco: no net $name to route again"
-        }
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr nets
-        }
-    }
-    return $nets
-}
-rename detailed_route detailed_route_once
+# Leave detailed routing to a session of its own
+# Routing in the session of the incremental global route gives access points
+# only to the cells on the nets that it routes, and its third round rips up
+# neighbouring nets whose pins then have none. The r18 ECO stopped so
+# (DRT-1231) in four runs out of four, on a new scan pin each time, 20 minutes
+# a run. The ECO's nets therefore leave this session unrouted, with their
+# guides, and flow/nancy_cmu/route_session.tcl routes them in a new session.
 proc detailed_route {args} {
-    set block [ord::get_db_block]
-    set markers -1
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        set log $::env(LOG_DIR)/6_eco_route_$attempt.log
-        if {[catch {tee -file $log "detailed_route_once $args"} message]} {
-            set channel [open $log]
-            set text [read $channel]
-            close $channel
-            set names {}
-            foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-                set iterm [$block findITerm [string map {\\ {}} $pin]]
-                if {$iterm eq "NULL"} {
-                    set iterm [$block findITerm $pin]
-                }
-                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                    error "eco: no pin $pin after $message"
-                }
-                lappend names [[$iterm getNet] getName]
-            }
-            if {[llength $names] == 0} {
-                error $message
-            }
-            puts "eco: routing run $attempt stopped on pins without access points, [destroy_wires $names] nets to route again"
-            continue
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && $pins > 1} {
+            incr unrouted
         }
-        set channel [open $::env(ECO_DRC_REPORT)]
-        set text [read $channel]
-        close $channel
-        set count [llength [regexp -all -inline {violation type:} $text]]
-        if {$count == 0} {
-            puts "eco: routing run $attempt ended clean"
-            return
-        }
-        if {$markers >= 0 && $count >= $markers} {
-            puts "eco: routing run $attempt ended at $count markers, no fewer than the run before"
-            return
-        }
-        set markers $count
-        set names {}
-        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-            if {$name ni {VDD VSS}} {
-                lappend names $name
-            }
-        }
-        puts "eco: routing run $attempt ended at $count markers, [destroy_wires $names] nets at them to route again"
     }
-    puts "eco: detailed routing ended after four runs"
+    puts "eco: $unrouted nets left for the routing session"
 }
 
 # Repair the routed database in one round

@@ -1,11 +1,11 @@
-# nancy_cmu routing session for the decode stage
+# nancy_cmu routing session after an ECO stage
 
-# Route the nets that the decode stage left unrouted, in a session of its own
-# The decode stage ends with its touched nets unrouted and their guides in the
-# database. Routed in the session of the incremental global route, the r18
-# ECO stopped three times on pins without access points (DRT-1231) and then
-# stalled at 1,692 markers. A new session on the written database went from
-# there to 0 markers in four rounds.
+# Route the nets that an ECO stage left unrouted, in a session of its own
+# The timing ECO and the decode stage end with their changed nets unrouted
+# and their guides in the database. Routed in the session of the incremental
+# global route, the r18 ECO stopped three times on pins without access points
+# (DRT-1231) and then stalled at 1,692 markers. A new session on the written
+# database went from there to 0 markers in four rounds.
 source $::env(SCRIPTS_DIR)/util.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_OUT_ODB)
