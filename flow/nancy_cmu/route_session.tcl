@@ -23,12 +23,15 @@ foreach net [$block getNets] {
 puts "eco route: $unrouted nets to route"
 
 # Route on the top's signal layers
-# A run that stops on a pin without access points (DRT-1231) starts again with
-# that pin's net unrouted, at most three times.
+# The router gives access points only to the cells on the nets that it
+# routes, and a round that rips up a neighbouring routed net can reach a pin
+# without them. A run that stops so (DRT-1231) starts again with that pin's
+# net unrouted, at most five times. In r19 the ECO's session stopped on
+# u_version_filter/g_slot[0].stored[91] SE in its first round.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set routed 0
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
     set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM)_$attempt.log
     if {![catch {tee -file $log "detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 20 -verbose 1"} message]} {
         set routed 1
@@ -41,7 +44,10 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
         error $message
     }
     foreach {match pin} $pins {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "eco route: no net at $pin after $message"
         }
@@ -53,7 +59,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     }
 }
 if {!$routed} {
-    error "eco route: routing stopped three times"
+    error "eco route: routing stopped five times"
 }
 
 # Count the markers left
