@@ -519,22 +519,30 @@ proc insert_buffer {args} {
     insert_buffer_plain {*}$args
 }
 
-# Leave detailed routing to a session of its own
-# Routing in the session of the incremental global route gives access points
-# only to the cells on the nets that it routes, and its third round rips up
-# neighbouring nets whose pins then have none. The r18 ECO stopped so
-# (DRT-1231) in four runs out of four, on a new scan pin each time, 20 minutes
-# a run. The ECO's nets therefore leave this session unrouted, with their
-# guides, and flow/nancy_cmu/route_session.tcl routes them in a new session.
+# Leave the whole level to a routing session of its own
+# Routed in the session of the incremental global route, the r18 ECO stopped
+# on pins without access points (DRT-1231) in three runs of four and stalled
+# at 1,692 markers in the fourth. A new session that routed only the ECO's
+# nets stopped so in three runs of three in r19, each time in a round that
+# ripped up a net routed before the session (stored[91] SE, job_done_pulse D,
+# next_entry[17] SI). The flow's route of the whole level from its guides
+# has never stopped so. The ECO therefore unroutes every net, keeping the
+# guides of its incremental global route, and flow/nancy_cmu/route_session.tcl
+# routes the level in a new session.
 proc detailed_route {args} {
+    set cleared 0
     set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
-        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && $pins > 1} {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr unrouted
         }
     }
-    puts "eco: $unrouted nets left for the routing session"
+    puts "eco: wires of $cleared nets removed, $unrouted nets left for the routing session"
 }
 
 # Repair the routed database in one round

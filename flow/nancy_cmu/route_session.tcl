@@ -23,11 +23,10 @@ foreach net [$block getNets] {
 puts "eco route: $unrouted nets to route"
 
 # Route on the top's signal layers
-# The router gives access points only to the cells on the nets that it
-# routes, and a round that rips up a neighbouring routed net can reach a pin
-# without them. A run that stops so (DRT-1231) starts again with that pin's
-# net unrouted, at most five times. In r19 the ECO's session stopped on
-# u_version_filter/g_slot[0].stored[91] SE in its first round.
+# A round that rips up a net routed before the session can stop on one of
+# its pins without access points (DRT-1231), while the same net routed from
+# its guide does not. A run that stops so starts again with that pin's net
+# unrouted, at most five times.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set routed 0
