@@ -25,6 +25,11 @@ proc global_route {args} {
 # and missed setup by 28.7 ps at SS. Sizing cannot mend that, and buffering
 # moves failed in r11 (RSZ-0074), so the sink on a failing path that sits
 # behind three or more buffers in a row moves to the net ahead of the first.
+# At most 8 sinks move onto one net in a pass. The timer keeps that net's
+# extracted parasitics, which lack the wires to the moved sinks, so a large
+# move looks free to it: in r19, 160 sinks moved onto the builder reset
+# inverter (_1750_) read as met, and routed they gave it 1.3 ns of slew and
+# -412.8 ps of setup.
 proc find_iterm {name} {
     set block [ord::get_db_block]
     set iterm [$block findITerm $name]
@@ -59,10 +64,13 @@ proc shortcut_buffer_chains {} {
         }
     }
     set moved 0
+    set added [dict create]
     foreach {name root} [lsort -unique -stride 2 $moves] {
         set iterm [find_iterm $name]
         set net [$block findNet $root]
         if {$iterm eq "NULL" || $net eq "NULL" || [$iterm getNet] eq $net} continue
+        if {[dict exists $added $root] && [dict get $added $root] >= 8} continue
+        dict incr added $root
         $iterm disconnect
         $iterm connect $net
         incr moved
@@ -80,7 +88,26 @@ proc shortcut_buffer_chains {} {
 # number of stages, from the end of its chain, that brings it nearest the
 # mean at SS and FF together, where that gains at least 5 ps. The hops that
 # this moves are repaired below.
+# The region taps of the top's own registers are aligned in the same way. In
+# r19 the registers of region u_run3 (u_builder_reset among them) were 792 ps
+# after the clock port at SS, over 100 ps after the mean, and the builder's
+# reset paths from them missed setup by up to 134 ps.
 source $::env(FLOW_LIB)/clock_tree.tcl
+proc stages_to_take {name late stage count} {
+    upvar $late lateness
+    upvar $stage delay
+    set best [list [expr {max(abs($lateness(WC)), abs($lateness(BC))) - 5.0}] 0]
+    for {set taken 1} {$taken <= $count} {incr taken} {
+        set miss [expr {max(abs($lateness(WC) - $taken * $delay(WC)), abs($lateness(BC) - $taken * $delay(BC)))}]
+        if {$miss < [lindex $best 0]} {
+            set best [list $miss $taken]
+        }
+    }
+    set taken [lindex $best 1]
+    puts [format "eco: %s registers %+.1f ps (WC), %+.1f ps (BC) from the mean, stages of %.1f and %.1f ps, %d taken off" \
+        $name $lateness(WC) $lateness(BC) $delay(WC) $delay(BC) $taken]
+    return $taken
+}
 proc align_partition_taps {} {
     set block [ord::get_db_block]
     foreach corner {WC BC} {
@@ -89,35 +116,52 @@ proc align_partition_taps {} {
         close $channel
         set mean($corner) [mean_clock_arrival core_clk $corner]
     }
-    set plans {}
+
+    # Collect each tap's registers
+    set taps [dict create]
+    set region_pins [dict create]
     foreach inst [$block getInsts] {
-        if {![string match u_run* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
-        set name [$inst getName]
+        if {[string match u_run* [$inst getName]] && [[$inst getMaster] isBlock]} {
+            dict set taps clock_tap_[$inst getName] [list partition [get_pins [$inst getName]/core_clk]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set tap [clock_tap [[$inst findITerm CLK] getNet]]
+        if {[string match clock_tap_region_* $tap]} {
+            dict lappend region_pins $tap [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+        }
+    }
+    dict for {tap pins} $region_pins {
+        dict set taps $tap [list region $pins]
+    }
+
+    # Choose the stages to take off each late tap
+    set plans {}
+    dict for {tap entry} $taps {
+        lassign $entry kind pins
         set stages {}
-        for {set index 0} {[$block findInst clock_tap_${name}_stage_$index] ne "NULL"} {incr index} {
-            lappend stages clock_tap_${name}_stage_$index
+        for {set index 0} {[$block findInst ${tap}_stage_$index] ne "NULL"} {incr index} {
+            lappend stages ${tap}_stage_$index
         }
         if {[llength $stages] == 0} continue
         foreach corner {WC BC} {
-            set late($corner) [expr {[corner_arrival [list [get_pins $name/core_clk]] $corner] + $latency($corner) - $mean($corner)}]
+            if {$kind eq "partition"} {
+                set late($corner) [expr {[corner_arrival $pins $corner] + $latency($corner) - $mean($corner)}]
+            } else {
+                set late($corner) [expr {[corner_arrival $pins $corner] - $mean($corner)}]
+            }
             set first [corner_arrival [list [get_pins [lindex $stages 0]/A]] $corner]
             set last [corner_arrival [list [get_pins [lindex $stages end]/Y]] $corner]
             set stage($corner) [expr {($last - $first) / [llength $stages]}]
         }
-        set best [list [expr {max(abs($late(WC)), abs($late(BC))) - 5.0}] 0]
-        for {set count 1} {$count <= [llength $stages]} {incr count} {
-            set miss [expr {max(abs($late(WC) - $count * $stage(WC)), abs($late(BC) - $count * $stage(BC)))}]
-            if {$miss < [lindex $best 0]} {
-                set best [list $miss $count]
-            }
-        }
-        set count [lindex $best 1]
-        puts [format "eco: %s registers %+.1f ps (WC), %+.1f ps (BC) from the mean, stages of %.1f and %.1f ps, %d taken off" \
-            $name $late(WC) $late(BC) $stage(WC) $stage(BC) $count]
+        set count [stages_to_take [string range $tap 10 end] late stage [llength $stages]]
         if {$count > 0} {
             lappend plans {*}[lrange $stages end-[expr {$count - 1}] end]
         }
     }
+
+    # Take them off
     foreach name $plans {
         set inst [$block findInst $name]
         set input [[$inst findITerm A] getNet]
@@ -131,7 +175,7 @@ proc align_partition_taps {} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output
     }
-    puts "eco: [llength $plans] clock stages taken off the partition taps"
+    puts "eco: [llength $plans] clock stages taken off the partition and region taps"
 }
 
 # Mend the slew that repair_design leaves on the sign-off parasitics
