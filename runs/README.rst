@@ -364,6 +364,16 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 0
      - 0 router markers, sampled deck passes
      - 194,937
+   * - r19
+     - ``79b13bc``
+     - nancy_cmu
+     - rebuilt to GDS at ``795984f``, ECO routed from its guides; not signed off, setup missed on the builder reset net
+     - -412.8 (decode stage's read of the ECO database, SS)
+     - -180,700.6
+     - +0.8 (same read, FF)
+     - 0
+     - 0 router markers after the ECO
+     - 194,937
 
 Records
 -------
@@ -387,3 +397,4 @@ Records
 * `r16: a build from an empty build folder, and the deck over the whole die <r16_empty_build.rst>`_
 * `r17: start and status handshakes against resets, scan_en timed in shift mode <r17_handshake_resets.rst>`_
 * `r18: the top's ECO at the new RTL, a partition bench, and an unknown at the east port <r18_top_eco_reset_xcheck.rst>`_
+* `r19: the top rebuilt with a reset on the start acknowledge, and its ECO routed from guides <r19_top_rebuild_reset_fix.rst>`_

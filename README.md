@@ -4,13 +4,13 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![nancy_cmu after its ECO and decode stage in r18: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_r18_eco.png)
 
-The release is **not signed off** at the present RTL, because one of the project's own checks fails. Both levels pass the sign-off command on their ECO databases with the RTL of commit `1962dca` (run r18): `run_reader` with SIGNOFF PASS, 28 checks, and `nancy_cmu` with SIGNOFF PASS, 29 checks (setup +2.6 ps at SS, hold +0.3 ps at FF). Flat timing across both levels meets at SS and FF, and scan shift, the latencies, utilization and the Vt mix pass. The four-state reset simulation (`scripts/reset_xcheck.py`) fails: `out_tvalid`, `out_tlast` and `out_tuser` stay unknown after reset, because the control ring's start acknowledge has no reset since `1962dca` and holds the core's start request at X in the netlist. Silicon starts from a known value and the handshake then settles, but the check cannot show that. The fix is an RTL change in the ring node and a new top build, and `signoff/pending` lists it as `reset_xcheck`. The whole-die DRC that `make signoff` runs fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
+The release is **not signed off** at the present RTL. Commit `795984f` clears the control ring's start acknowledge during a core reset. Without that clear the four-state reset simulation (`scripts/reset_xcheck.py`) left `out_tvalid`, `out_tlast` and `out_tuser` unknown after reset on the r18 netlists, and with it the simulation passes on the top's synthesized and routed netlists (run r19). The top was rebuilt to GDS at that RTL in r19, and scan shift and both latencies pass on its routed netlist, but its ECO database is not signed off: the ECO moved 160 sinks off the block builder's reset buffer chain onto one inverter, and routed, that net read -412.8 ps of setup at SS. The ECO now also aligns the top's clock regions and moves at most 8 sinks onto one net (commit `31324fd`), and its first run at that commit crashed in the setup repair. `signoff/pending` lists this as `nancy_cmu_rebuild` and `reset_xcheck`. Both levels passed the sign-off command on their ECO databases with the RTL of commit `1962dca` (run r18): `run_reader` with SIGNOFF PASS, 28 checks, and `nancy_cmu` with SIGNOFF PASS, 29 checks (setup +2.6 ps at SS, hold +0.3 ps at FF), with flat timing met across both levels. The partition's RTL and database have not changed since, so its r18 sign-off stands. The whole-die DRC that `make signoff` runs fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11, again in r17 and r18). nancy_cmu ECO database, sign-off: +2.6 ps (`fill_tvalid` into the west station's data clock gate) | r11, r18 |
+| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11, again in r17 and r18). nancy_cmu ECO database, sign-off: +2.6 ps (`fill_tvalid` into the west station's data clock gate), with the RTL of `1962dca`. The r19 top at the present RTL reads -412.8 ps after its ECO (decode stage's read of the sign-off extraction) and is not signed off | r11, r18, r19 |
 | hold at SS and FF | met | run_reader ECO database, sign-off: +9.5 ps at the worst corner (r11). nancy_cmu ECO database, sign-off: +0.3 ps at FF (`fill_tdata[44]` into `beat_data[44]`), +26.0 ps at SS | r11, r18 |
 | sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 28 checks passed, r18, with the partition bench). nancy_cmu: SIGNOFF PASS on its ECO database after the decode stage (`signoff/nancy_cmu_eco.toml --record`, 29 checks passed, r18) | r18 |
 | port skew at port registers | 55.6 ps | run_reader 22.2 ps (r11). nancy_cmu 27.9 ps at SS, 19.1 ps at FF (r18) | r11, r18 |
@@ -26,11 +26,11 @@ The release is **not signed off** at the present RTL, because one of the project
 | SLVT share | at most 32% of cells | 0% (LVT only) in both levels and in the whole design, on the r11 partition and r18 top ECO databases | `scripts/vt_mix.tcl`, r18 |
 | static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu ECO database: 1.84% (12.9 mV) on VDD and 1.74% on VSS at the worst node, fed at the 110 bump points of the sign-off configuration (r18) | r11, r18 |
 | DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu ECO database: no router marker, the routing check passes, LVS passes, and DRC passes on the windows that the sign-off samples (r18). The kit has no antenna rules. Whole-die deck (`make drc-whole`) on the partition's ECO GDS: 55,000 markers, all in rules that the flow's `gcd` breaks, inside kit cells that give them alone, or allowed with a reason, but 2 markers of `M4.W.5` at the pin of `inner_entry[156]` (r16). Not yet run on the top | r11, r16, r18 |
-| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11); 8 x 4,929 to 4,931 and 1 x 499 flops, shift passes on the top's r18 ECO netlist with the partition's. The four-state reset simulation fails on the same netlists: `out_tvalid`, `out_tlast` and `out_tuser` stay unknown after reset (r18, pending row `reset_xcheck`) | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, r11, r18 |
+| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11); 8 x 4,929 to 4,931 and 1 x 499 flops, shift passes on the top's r18 ECO netlist with the partition's. The four-state reset simulation failed on those netlists (`out_tvalid`, `out_tlast` and `out_tuser` unknown after reset). At the present RTL, shift (8 x 4,929 to 4,932 and 1 x 499 flops) and the reset simulation pass on the r19 routed top netlist before its ECO (pending row `reset_xcheck`) | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, r11, r18, r19 |
 | `scan_en` in shift mode | setup and hold met at 100 MHz | run_reader ECO database: setup +4,376 ps at SS, hold +43.7 ps at FF (r17). Flat timing across both levels in shift mode: worst `scan_en` setup +3,459 ps at SS (into `u_run2`), and every shift path meets hold at FF (+1.6 ps worst) | r17, r18 |
 | flat timing across both levels | met at SS and FF | setup +6.5 ps at SS; hold +1.6 ps at FF; shift mode meets at SS and FF | `scripts/flat_timing.sh`, r18 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
-| mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 17; run_reader 29 and 20 with the partition bench at its own ports (28 and 19 by the top bench alone) | r18 sign-off |
+| mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 17; run_reader 29 and 20 with the partition bench at its own ports (28 and 19 by the top bench alone); nancy_cmu 26 and 17 again at the present RTL | r18 sign-off, r19 |
 
 ## RTL freeze
 
@@ -43,6 +43,7 @@ The RTL is frozen at commit `9fe8f57`, from which every database from r04 to r06
 | `1962dca` | the ring's start acknowledge takes no ring reset, and the held configuration follows the registers until the handover and then holds while the acknowledge is high | found by reasoning, not by a test: a ring reset right after a handover cleared the acknowledge two ring cycles later, which a core clock below about 375 MHz can miss, and the held copy's clock gate would otherwise have been enabled by the asynchronous handover gating |
 | `1962dca` | the core's status acknowledge stops during a core reset instead of clearing, and no copy is loaded in reset | a core reset cleared the acknowledge while the ring's request was high, so the copy was reloaded with cleared counters while the ring node could be capturing it (testbench run `core_reset`, r17) |
 | `1962dca`, `2382ac7` | `LAST_JOB_ERROR` enters the status copy three cycles late, as far as `JOBS_DONE`, and the copied `BUSY` reads 1 while the core is busy or was in those cycles | the read that first showed `BUSY` 0 after a job with an input error could show `LAST_JOB_ERROR` 0 (testbench run `crc`, r17) |
+| `795984f` | the ring's start acknowledge is cleared while the ring node's view of `core_rst_n` is asserted | the four-state reset simulation of the r18 netlists left `out_tvalid`, `out_tlast` and `out_tuser` unknown, because the acknowledge had no reset and it and the core's start request held each other at X (`scripts/reset_xcheck.py`, r18) |
 
 | outline | width | height | area |
 |---|---|---|---|
@@ -77,19 +78,20 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 
 This is what continuous integration runs. It checks the model, that the bench cases match their generator, the testbench, its coverage and its mutants at both levels with `signoff run --only lock,design,bench,mutants,coverage`, the flow of `run_reader` through global placement with scan stitched, `signoff run --early` on the placed `run_reader` and on the synthesized `nancy_cmu`, and the floorplan and scan targets.
 
-`make final` builds both levels to GDS, and `make run_reader-final` or `make nancy_cmu-final` one of them, through the stages `synth`, `floorplan`, `place`, `cts`, `route` and `final`. Each stage is redone only when the content of its inputs changes, so a fresh checkout with a kept build folder rebuilds nothing. `make signoff` extracts each routed level as sign-off does, repairs it by its timing ECO (`make run_reader-eco`, `make nancy_cmu-eco`, written under `build/LEVEL/eco/`; the top's ECO ends with a second routing session, and its decode stage `make nancy_cmu-eco-decode` then balances the fill valid decode on the routed database's extraction), signs off each ECO database with `signoff/LEVEL_eco.toml` (`SIGNOFF_FLAGS=--record` writes the verdicts to `runs/signoff.csv`), and then runs `make checks`, the project's own checks: utilization, Vt mix, scan shift through every chain, the four-state reset simulation, both latencies in netlist simulation, and flat timing across both levels. `make handoff` then collects the views of each level's ECO database (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at SS, TT and FF, and SDC by mode) and the partition's port budgets under `build/handoff/`, with checksums that show the partition views read by the top's ECO to be the handed-off files. `make bus-plan RUN=NAME` writes the bus plan (`doc/bus_plan.rst`) from the top's ECO database, the flat timing and the measured latencies. `make drc-whole`, the last step of `make signoff`, runs the flow's KLayout deck over the whole die of each level's ECO GDS (`scripts/drc_whole_die.py`), because sign-off runs it on a sample of a large die's windows. It runs the deck flat on 40 um stripes in parallel (`DRC_JOBS`, 8 by default), with the latch-up rule in a stricter form over the whole die, and fails on a marker of a rule that the flow's own design `gcd` does not break, unless the marker lies inside one kit cell whose layout alone gives it.
+`make final` builds both levels to GDS, and `make run_reader-final` or `make nancy_cmu-final` one of them, through the stages `synth`, `floorplan`, `place`, `cts`, `route` and `final`. Each stage is redone only when the content of its inputs changes, so a fresh checkout with a kept build folder rebuilds nothing. `make signoff` extracts each routed level as sign-off does, repairs it by its timing ECO (`make run_reader-eco`, `make nancy_cmu-eco`, written under `build/LEVEL/eco/`; the top's ECO routes the whole level again from its guides in a session of its own, and its decode stage `make nancy_cmu-eco-decode` then balances the fill valid decode on the routed database's extraction), signs off each ECO database with `signoff/LEVEL_eco.toml` (`SIGNOFF_FLAGS=--record` writes the verdicts to `runs/signoff.csv`), and then runs `make checks`, the project's own checks: utilization, Vt mix, scan shift through every chain, the four-state reset simulation, both latencies in netlist simulation, and flat timing across both levels. `make handoff` then collects the views of each level's ECO database (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at SS, TT and FF, and SDC by mode) and the partition's port budgets under `build/handoff/`, with checksums that show the partition views read by the top's ECO to be the handed-off files. `make bus-plan RUN=NAME` writes the bus plan (`doc/bus_plan.rst`) from the top's ECO database, the flat timing and the measured latencies. `make drc-whole`, the last step of `make signoff`, runs the flow's KLayout deck over the whole die of each level's ECO GDS (`scripts/drc_whole_die.py`), because sign-off runs it on a sample of a large die's windows. It runs the deck flat on 40 um stripes in parallel (`DRC_JOBS`, 8 by default), with the latch-up rule in a stricter form over the whole die, and fails on a marker of a rule that the flow's own design `gcd` does not break, unless the marker lies inside one kit cell whose layout alone gives it.
 
-`make -j2 signoff` runs the partition's ECO and sign-off beside the top's flow. From an empty build folder the partition takes about 40 minutes to GDS and 17 more for its ECO, and the top about 80 minutes to GDS beside it (r17, on a machine of its own; r16 took 70 minutes and 3 hours on a shared one). The top's ECO, its decode stage and its sign-off add about five hours (r18: 3.3 hours, 51 minutes and 43 minutes), so a build from empty does not fit in one working session of 8 hours; the stages are kept in the build folder by content key and resume there.
+`make -j2 signoff` runs the partition's ECO and sign-off beside the top's flow. From an empty build folder the partition takes about 40 minutes to GDS and 17 more for its ECO, and the top about 80 minutes to GDS beside it (r17, on a machine of its own; r16 took 70 minutes and 3 hours on a shared one). The top's ECO, its decode stage and its sign-off add about 2.5 hours (r19: 52 minutes for the ECO with the whole level routed from its guides; r18: 51 minutes for the decode stage and 43 for sign-off). The stages are kept in the build folder by content key, so a stopped build resumes at the stage that it had reached.
 
 ## Open items
 
-`signoff/pending` holds two rows, `drc_whole`, the first item below, and `reset_xcheck`, the second. The items below are weaknesses or work that has not been done. The run records give the figures.
+`signoff/pending` holds three rows: `drc_whole`, the first item below, and `nancy_cmu_rebuild` and `reset_xcheck`, the next two. The items below are weaknesses or work that has not been done. The run records give the figures.
 
 - Sign-off runs the kit's deck on a sample of the top's 10 um windows (400 of 1,998 in r15). `make drc-whole` runs it over the whole die. On the partition's ECO GDS it fails on 2 markers of `M4.W.5` (minimum M4 width), a 40 nm via landing at the pin of `inner_entry[156]` on the east edge, whose pin shape lies on the pin datatype that the deck does not read (r16). It has not run in full on the top, where it would take about 36 CPU hours in its present form. One stripe of the top's routed GDS before its ECO also gave markers of `V6.M7.AUX.2`, `V7.M8.AUX.2` at the top's grid vias and a few of `M6.S.2` and `M6.S.3`, rules that `gcd` does not break (r16).
-- The four-state reset simulation fails on the r18 netlists (`out_tvalid`, `out_tlast`, `out_tuser` unknown after reset). The ring node's start acknowledge has no reset, so that a ring reset cannot withdraw a start already handed over, and in the netlist it and the core's start request hold each other at X. Clearing the acknowledge while the ring node's view of `core_rst_n` is asserted would keep that property, since the core discards a start handed over before its reset. That RTL change and the top build after it have not been made. The same simulation with the top's RTL passes, because an `if` on X takes its `else` branch there.
+- The top has no signed-off database at the present RTL (r19). On the routed r19 build, before its ECO, the block builder's reset paths missed setup by 134.0 ps, launched from clock region `u_run3` and captured in the centre. The ECO moved 160 sinks off the reset buffer chain onto the inverter `_1750_`. Its timer kept that net's extracted parasitics, without wires to the moved sinks, and read +7.57 ps, but the routed net has 1.3 ns of slew and -412.8 ps of setup. The ECO at `31324fd` aligns the region taps as well and moves at most 8 sinks onto one net, and it read regions `u_run0` and `u_run1` 101.5 ps and 161.9 ps late. Its first run crashed (signal 11 in the timer's required-time search) in the setup repair, just after its hold chain trim took a buffer off, and the crash has not been looked into.
+- The four-state reset simulation passes on the synthesized and routed top netlists at `795984f` (r19), but `make checks` runs it on the ECO netlists, and no ECO netlist at that RTL is signed off yet.
 - The thinnest margins are at the fill port: setup +2.6 ps at SS (`fill_tvalid` into the west station's data clock gate) and hold +0.3 ps at FF (`fill_tdata[44]`) in the top's r18 sign-off. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
 - The partition's fast timing view puts the `inner_entry` outputs of `u_run2` about 9 ps later than the flat netlist does (r14), so the top's ECO reads the hops into the root with more hold than flat timing. The decode stage gives that hop 14 ps of hold at the top to cover it (86 BUFx2).
-- Within an ECO's own session the router stalls (about 500 markers in r13 and r14, 296 in r15, 1,692 in r18) or stops on pins without access points (DRT-1231, three runs of four in r18, 20 minutes each), and a second session on the written database routes clean (`flow/nancy_cmu/eco_route.tcl`). The decode stage now routes only in a session of its own (`flow/nancy_cmu/route_session.tcl`, r18). The top's ECO stage still routes in its own session first, which took about 2.5 of its 3.3 hours in r18, and should leave its nets to the second session at the next top build.
+- Detailed routing of a partly routed level stops on pins without access points (DRT-1231): three runs of four inside the r18 ECO's session, and three of three in a new session that routed only the r19 ECO's 3,493 nets, each time on a pin of a net routed before the run that a round had ripped up. The top's ECO therefore removes every wire and `flow/nancy_cmu/route_session.tcl` routes the whole level from the guides of the incremental global route in a new session (0 markers in seven rounds, r19). The decode stage still routes only its touched nets there, with up to five runs, each after a stop starting again with the stopped pin's net unrouted.
 - `flow/nancy_cmu/eco.tcl` keeps its own copies of the decode procedures, which `flow/nancy_cmu/decode_balance.tcl` holds in the later form that the decode stage uses, so that the ECO's stage key still matches the r14 database that it made.
 - Detailed routing in an ECO still visits the whole level in its first rounds: the partition's ECO took 26 minutes on 5 threads for 1,325 nets, and each routing run of the top's decode stage about 25 minutes for 208 nets.
 - Both levels are well above the cell estimates: the partition at 33,555 cells synthesized against 23,000, the top at 41,454 against 15,000 (decoder aligner, block packer, five-entry hop buffers, CRC steps).
