@@ -88,26 +88,7 @@ proc shortcut_buffer_chains {} {
 # number of stages, from the end of its chain, that brings it nearest the
 # mean at SS and FF together, where that gains at least 5 ps. The hops that
 # this moves are repaired below.
-# The region taps of the top's own registers are aligned in the same way. In
-# r19 the registers of region u_run3 (u_builder_reset among them) were 792 ps
-# after the clock port at SS, over 100 ps after the mean, and the builder's
-# reset paths from them missed setup by up to 134 ps.
 source $::env(FLOW_LIB)/clock_tree.tcl
-proc stages_to_take {name late stage count} {
-    upvar $late lateness
-    upvar $stage delay
-    set best [list [expr {max(abs($lateness(WC)), abs($lateness(BC))) - 5.0}] 0]
-    for {set taken 1} {$taken <= $count} {incr taken} {
-        set miss [expr {max(abs($lateness(WC) - $taken * $delay(WC)), abs($lateness(BC) - $taken * $delay(BC)))}]
-        if {$miss < [lindex $best 0]} {
-            set best [list $miss $taken]
-        }
-    }
-    set taken [lindex $best 1]
-    puts [format "eco: %s registers %+.1f ps (WC), %+.1f ps (BC) from the mean, stages of %.1f and %.1f ps, %d taken off" \
-        $name $lateness(WC) $lateness(BC) $delay(WC) $delay(BC) $taken]
-    return $taken
-}
 proc align_partition_taps {} {
     set block [ord::get_db_block]
     foreach corner {WC BC} {
@@ -116,52 +97,35 @@ proc align_partition_taps {} {
         close $channel
         set mean($corner) [mean_clock_arrival core_clk $corner]
     }
-
-    # Collect each tap's registers
-    set taps [dict create]
-    set region_pins [dict create]
-    foreach inst [$block getInsts] {
-        if {[string match u_run* [$inst getName]] && [[$inst getMaster] isBlock]} {
-            dict set taps clock_tap_[$inst getName] [list partition [get_pins [$inst getName]/core_clk]]
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set tap [clock_tap [[$inst findITerm CLK] getNet]]
-        if {[string match clock_tap_region_* $tap]} {
-            dict lappend region_pins $tap [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
-        }
-    }
-    dict for {tap pins} $region_pins {
-        dict set taps $tap [list region $pins]
-    }
-
-    # Choose the stages to take off each late tap
     set plans {}
-    dict for {tap entry} $taps {
-        lassign $entry kind pins
+    foreach inst [$block getInsts] {
+        if {![string match u_run* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
         set stages {}
-        for {set index 0} {[$block findInst ${tap}_stage_$index] ne "NULL"} {incr index} {
-            lappend stages ${tap}_stage_$index
+        for {set index 0} {[$block findInst clock_tap_${name}_stage_$index] ne "NULL"} {incr index} {
+            lappend stages clock_tap_${name}_stage_$index
         }
         if {[llength $stages] == 0} continue
         foreach corner {WC BC} {
-            if {$kind eq "partition"} {
-                set late($corner) [expr {[corner_arrival $pins $corner] + $latency($corner) - $mean($corner)}]
-            } else {
-                set late($corner) [expr {[corner_arrival $pins $corner] - $mean($corner)}]
-            }
+            set late($corner) [expr {[corner_arrival [list [get_pins $name/core_clk]] $corner] + $latency($corner) - $mean($corner)}]
             set first [corner_arrival [list [get_pins [lindex $stages 0]/A]] $corner]
             set last [corner_arrival [list [get_pins [lindex $stages end]/Y]] $corner]
             set stage($corner) [expr {($last - $first) / [llength $stages]}]
         }
-        set count [stages_to_take [string range $tap 10 end] late stage [llength $stages]]
+        set best [list [expr {max(abs($late(WC)), abs($late(BC))) - 5.0}] 0]
+        for {set count 1} {$count <= [llength $stages]} {incr count} {
+            set miss [expr {max(abs($late(WC) - $count * $stage(WC)), abs($late(BC) - $count * $stage(BC)))}]
+            if {$miss < [lindex $best 0]} {
+                set best [list $miss $count]
+            }
+        }
+        set count [lindex $best 1]
+        puts [format "eco: %s registers %+.1f ps (WC), %+.1f ps (BC) from the mean, stages of %.1f and %.1f ps, %d taken off" \
+            $name $late(WC) $late(BC) $stage(WC) $stage(BC) $count]
         if {$count > 0} {
             lappend plans {*}[lrange $stages end-[expr {$count - 1}] end]
         }
     }
-
-    # Take them off
     foreach name $plans {
         set inst [$block findInst $name]
         set input [[$inst findITerm A] getNet]
@@ -175,7 +139,7 @@ proc align_partition_taps {} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output
     }
-    puts "eco: [llength $plans] clock stages taken off the partition and region taps"
+    puts "eco: [llength $plans] clock stages taken off the partition taps"
 }
 
 # Mend the slew that repair_design leaves on the sign-off parasitics
