@@ -50,7 +50,12 @@ A report on the same database and extraction (OpenROAD, the flow SDC) gives the 
 
 Before the ECO the same reset paths missed setup by 134.0 ps through a chain of ten buffers behind ``_1750_``, with the launch register in clock region ``u_run3`` and the capture in the centre region. The ECO's chain shortcut then moved 160 sinks from that chain onto the net of ``_1750_``. Its timer kept the net's extracted parasitics, which had no wires to the moved sinks, so it read +7.57 ps after the repair. Routed, the net spans the block builder with 183 loads.
 
-The decode stage was stopped, since nothing after it could pass. The ECO was changed in two ways (commit ``31324fd``). It aligns the clock region taps of the top's own registers with the mean arrival, as it already did the partition taps, and a pass of the chain shortcut moves at most 8 sinks onto one net. The next ECO run read the regions ``u_run0`` and ``u_run1`` 101.5 ps and 161.9 ps late at SS and took 19 stages off 10 taps, but it crashed (signal 11 in ``sta::SearchThru::searchThru`` under ``RequiredVisitor``) in the setup repair, right after the hold chain trim had taken one buffer off for the first time in this build. The same crash followed when the trim used the resizer's ``remove_buffers`` instead of its own netlist edits. Two variants of the ECO, run by hand up to routing, did not crash, and in neither did the trim take a buffer off: with the sink limit alone it moved 29 sinks and read +7.57 ps and +0.04 ps before routing, and with the region alignment alone it moved 348 sinks and read +8.43 ps and +6.75 ps. So the crash comes with a removed hold buffer followed by the setup repair, and its cause in the timer is not known. The region alignment was taken out again and the sink limit kept (commit ``645185c``), and that ECO was started on this build.
+The decode stage was stopped, since nothing after it could pass. The ECO was changed in two ways (commit ``31324fd``). It aligns the clock region taps of the top's own registers with the mean arrival, as it already did the partition taps, and a pass of the chain shortcut moves at most 8 sinks onto one net. The next ECO run read the regions ``u_run0`` and ``u_run1`` 101.5 ps and 161.9 ps late at SS and took 19 stages off 10 taps, but it crashed (signal 11 in ``sta::SearchThru::searchThru`` under ``RequiredVisitor``) in the setup repair, right after the hold chain trim had taken one buffer off for the first time in this build. The same crash followed when the trim used the resizer's ``remove_buffers`` instead of its own netlist edits. Two variants of the ECO, run by hand up to routing, did not crash, and in neither did the trim take a buffer off: with the sink limit alone it moved 29 sinks and read +7.57 ps and +0.04 ps before routing, and with the region alignment alone it moved 348 sinks and read +8.43 ps and +6.75 ps. So the crash comes with a removed hold buffer followed by the setup repair, and its cause in the timer is not known. The region alignment was taken out again and the sink limit kept (commit ``645185c``). That ECO routed the whole level to 0 markers in 3,267 s. On its sign-off extraction (``signoff run --only parasitics``) OpenROAD reads::
+
+    worst slack max -124.16
+    u_block_builder/packer/accumulator[446]$_SDFF_PN0_/D   -124.16 (VIOLATED)
+
+These are the reset paths that missed by 134.0 ps before the ECO. The sink limit removes the slew trap, and what is left is the late launch clock of ``u_builder_reset.stage[2]`` in clock region ``u_run3`` against the centre, which the ECO's sizing cannot make up.
 
 Results
 -------
@@ -89,4 +94,4 @@ Not run
 
 * The decode stage, the top's sign-off, flat timing and the project's checks on an ECO database at ``795984f``. The partition was not rebuilt; its r18 sign-off stands.
 * ``make drc-whole``, ``make handoff`` and ``make bus-plan``.
-* The ECO at ``645185c`` had not finished when this record was written, so the sink limit is not yet shown to close the builder's reset paths, and the late clock regions ``u_run0`` and ``u_run1`` are not aligned.
+* The decode stage and sign-off on the ECO database at ``645185c``, which misses setup by 124.2 ps. The late clock regions ``u_run0`` and ``u_run1`` are not aligned.

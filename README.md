@@ -4,7 +4,7 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![nancy_cmu after its ECO and decode stage in r18: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_r18_eco.png)
 
-The release is **not signed off** at the present RTL. Commit `795984f` clears the control ring's start acknowledge during a core reset. Without that clear the four-state reset simulation (`scripts/reset_xcheck.py`) left `out_tvalid`, `out_tlast` and `out_tuser` unknown after reset on the r18 netlists, and with it the simulation passes on the top's synthesized and routed netlists (run r19). The top was rebuilt to GDS at that RTL in r19, and scan shift and both latencies pass on its routed netlist, but its ECO database is not signed off: the ECO moved 160 sinks off the block builder's reset buffer chain onto one inverter, and routed, that net read -412.8 ps of setup at SS. The ECO now moves at most 8 sinks onto one net (commit `645185c`), and that ECO has not yet finished. `signoff/pending` lists this as `nancy_cmu_rebuild` and `reset_xcheck`. Both levels passed the sign-off command on their ECO databases with the RTL of commit `1962dca` (run r18): `run_reader` with SIGNOFF PASS, 28 checks, and `nancy_cmu` with SIGNOFF PASS, 29 checks (setup +2.6 ps at SS, hold +0.3 ps at FF), with flat timing met across both levels. The partition's RTL and database have not changed since, so its r18 sign-off stands. The whole-die DRC that `make signoff` runs fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
+The release is **not signed off** at the present RTL. Commit `795984f` clears the control ring's start acknowledge during a core reset. Without that clear the four-state reset simulation (`scripts/reset_xcheck.py`) left `out_tvalid`, `out_tlast` and `out_tuser` unknown after reset on the r18 netlists, and with it the simulation passes on the top's synthesized and routed netlists (run r19). The top was rebuilt to GDS at that RTL in r19, and scan shift and both latencies pass on its routed netlist, but its ECO database is not signed off: the ECO moved 160 sinks off the block builder's reset buffer chain onto one inverter, and routed, that net read -412.8 ps of setup at SS. The ECO now moves at most 8 sinks onto one net (commit `645185c`), and routed at that commit the top reads -124.2 ps of setup at SS on the same builder reset paths, which the ECO cannot mend by sizing. `signoff/pending` lists this as `nancy_cmu_rebuild` and `reset_xcheck`. Both levels passed the sign-off command on their ECO databases with the RTL of commit `1962dca` (run r18): `run_reader` with SIGNOFF PASS, 28 checks, and `nancy_cmu` with SIGNOFF PASS, 29 checks (setup +2.6 ps at SS, hold +0.3 ps at FF), with flat timing met across both levels. The partition's RTL and database have not changed since, so its r18 sign-off stands. The whole-die DRC that `make signoff` runs fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
 
 ## Targets and results
 
@@ -87,7 +87,7 @@ This is what continuous integration runs. It checks the model, that the bench ca
 `signoff/pending` holds three rows: `drc_whole`, the first item below, and `nancy_cmu_rebuild` and `reset_xcheck`, the next two. The items below are weaknesses or work that has not been done. The run records give the figures.
 
 - Sign-off runs the kit's deck on a sample of the top's 10 um windows (400 of 1,998 in r15). `make drc-whole` runs it over the whole die. On the partition's ECO GDS it fails on 2 markers of `M4.W.5` (minimum M4 width), a 40 nm via landing at the pin of `inner_entry[156]` on the east edge, whose pin shape lies on the pin datatype that the deck does not read (r16). It has not run in full on the top, where it would take about 36 CPU hours in its present form. One stripe of the top's routed GDS before its ECO also gave markers of `V6.M7.AUX.2`, `V7.M8.AUX.2` at the top's grid vias and a few of `M6.S.2` and `M6.S.3`, rules that `gcd` does not break (r16).
-- The top has no signed-off database at the present RTL (r19). On the routed r19 build, before its ECO, the block builder's reset paths missed setup by 134.0 ps, launched from clock region `u_run3` and captured in the centre. The ECO moved 160 sinks off the reset buffer chain onto the inverter `_1750_`. Its timer kept that net's extracted parasitics, without wires to the moved sinks, and read +7.57 ps, but the routed net has 1.3 ns of slew and -412.8 ps of setup. The ECO at `645185c` moves at most 8 sinks onto one net in a pass, and has not finished. The clock regions `u_run0` and `u_run1` of the top's own registers sit 101.5 ps and 162 ps after the mean at SS, and the ECO does not align region taps. An ECO that aligned them as well (`31324fd`) crashed in the timer during its setup repair (signal 11 in the required-time search), twice, each time after its hold chain trim had taken a buffer off, and the cause is not known.
+- The top has no signed-off database at the present RTL (r19). On the routed r19 build, before its ECO, the block builder's reset paths missed setup by 134.0 ps, launched from clock region `u_run3` and captured in the centre. The ECO moved 160 sinks off the reset buffer chain onto the inverter `_1750_`. Its timer kept that net's extracted parasitics, without wires to the moved sinks, and read +7.57 ps, but the routed net has 1.3 ns of slew and -412.8 ps of setup. The ECO at `645185c` moves at most 8 sinks onto one net in a pass, and its routed database (0 markers) reads -124.2 ps at the packer's accumulator, behind the same reset chain, so the reset register's late launch clock remains the cause to mend. The clock regions `u_run0` and `u_run1` of the top's own registers sit 101.5 ps and 162 ps after the mean at SS, and the ECO does not align region taps. An ECO that aligned them as well (`31324fd`) crashed in the timer during its setup repair (signal 11 in the required-time search), twice, each time after its hold chain trim had taken a buffer off, and the cause is not known.
 - The four-state reset simulation passes on the synthesized and routed top netlists at `795984f` (r19), but `make checks` runs it on the ECO netlists, and no ECO netlist at that RTL is signed off yet.
 - The thinnest margins are at the fill port: setup +2.6 ps at SS (`fill_tvalid` into the west station's data clock gate) and hold +0.3 ps at FF (`fill_tdata[44]`) in the top's r18 sign-off. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
 - The partition's fast timing view puts the `inner_entry` outputs of `u_run2` about 9 ps later than the flat netlist does (r14), so the top's ECO reads the hops into the root with more hold than flat timing. The decode stage gives that hop 14 ps of hold at the top to cover it (86 BUFx2).
