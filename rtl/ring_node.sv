@@ -312,8 +312,12 @@ module ring_node (
 
     assign copy_capture = copy_request && copy_acknowledge_sync;
 
+    // Hold the request at 0 while the core is in reset
+    // The core's acknowledge clears only in reset and only once the request
+    // has fallen, so without this the two would hold each other unknown
+    // after power-up when the ring leaves reset first.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !core_reset_n) begin
             copy_request <= 1'b0;
         end else if (copy_capture) begin
             copy_request <= 1'b0;

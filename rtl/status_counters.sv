@@ -124,12 +124,15 @@ module status_counters (
         .data_out (request_sync)
     );
 
-    // The acknowledge follows the request and stops during a reset instead of
-    // clearing, so a core reset can neither reopen the copy while the ring
-    // node may be capturing it nor acknowledge a copy that was not loaded.
+    // The acknowledge follows the request. In reset it only clears, and only
+    // once the request has fallen, so a core reset can neither reopen the
+    // copy while the ring node may be capturing it nor acknowledge a copy
+    // that was not loaded.
     always_ff @(posedge clk) begin
         if (rst_n) begin
             copy_acknowledge <= request_sync;
+        end else if (!request_sync) begin
+            copy_acknowledge <= 1'b0;
         end
     end
 
