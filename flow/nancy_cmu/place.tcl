@@ -264,6 +264,17 @@ foreach inst $counter {
 }
 puts "place: [llength $counter] output credit cells moved into the block builder"
 
+# Put the builder's reset pipeline in the block builder
+# The global placer drew it into the south corridor under u_run3 (r19), so
+# its registers took that clock region's tap, and the reset paths into the
+# packer launched 134 ps late against their capture in the top-logic strip.
+set pipeline [cells_named u_builder_reset*]
+foreach inst $pipeline {
+    $inst setLocation [expr {$builder_x / $builder}] [expr {$builder_y / $builder}]
+    lappend relocated $inst
+}
+puts "place: [llength $pipeline] builder reset pipeline cells moved into the block builder"
+
 # Put the mid station's credit registers beside its beat register
 # The credits of u_run3 to u_run5 stop there on their way to the west
 # station. The global placer drew the register of u_run5 into the west strip,
