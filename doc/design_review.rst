@@ -40,7 +40,7 @@ The implementation plan was reviewed twice before RTL, by reading it against the
    * - R6
      - A configuration toggle loses or invents a commit across a reset of either side, and a snapshot written byte by byte is captured half old.
      - high
-     - Four-phase start handshake, started by the core when idle and answered by the ring node only for a pending start, from a holding register that ring writes and ring resets cannot change while the acknowledge is high. The ring node hands over no start while either reset is asserted, and neither acknowledge is cleared by the reset of its own side.
+     - Four-phase start handshake, started by the core when idle and answered by the ring node only for a pending start, from a holding register that ring writes and ring resets cannot change while the acknowledge is high. The ring node hands over no start while either reset is asserted, and no reset of one side raises an acknowledge or cuts a handshake short.
      - Bench runs ``ring_reset`` and ``core_reset``, with resets stepped across a start handover and a START written in a core reset with ``core_clk`` stopped.
    * - R7
      - A 2,048-byte output block fed back as input is closed at beat 63 or joined to the next, and sizes over 4 KiB or not a multiple of 32 cannot be built.
@@ -51,7 +51,7 @@ The implementation plan was reviewed twice before RTL, by reading it against the
      - The pipelined synchronous reset reaches the port registers cycles after the reset falls, so ``fill_tready`` and ``out_tvalid`` stay high, and with the clock stopped nothing is reset.
      - medium
      - ``fill_tready``, ``fill_credit``, ``out_tvalid`` and ``ring_out_frame`` are gated by their domain's reset input directly and released only after the logic behind them has left reset.
-     - Bench runs ``core_reset`` and ``ring_reset`` (clock stopped during reset); the four-state reset simulation is not written yet.
+     - Bench runs ``core_reset`` and ``ring_reset`` (clock stopped during reset), and the four-state reset simulation ``scripts/reset_xcheck.py``, which starts with the clocks stopped in reset.
    * - R9
      - A 142 x 120 um partition leaves 2,977 um2 for 23,000 cells after the SRAMs, so 54% cannot hold.
      - high

@@ -17,7 +17,10 @@ from scan_shift import (REPOSITORY, SRAM_MODEL, CheckError, Design, Netlist, bui
 
 OUTPUTS = ["fill_tready", "fill_credit", "out_tvalid", "out_tlast", "out_tkeep", "out_tuser", "ring_out_frame",
            "ring_out_data"]
-RESET_EDGES = 5
+# Release orders: reset edges of core_clk and of ring_clk before each release
+# The ring leaves reset at about 20 ns, so core_rst_n goes first in the first
+# order, and 24 ns and 424 ns after ring_rst_n in the other two.
+ORDERS = [("core first", 5, 5), ("ring first", 40, 5), ("ring first, core held", 400, 5)]
 GATED = {"fill_tready": "core_rst_n", "out_tvalid": "core_rst_n", "ring_out_frame": "ring_rst_n"}
 
 
@@ -83,15 +86,24 @@ def check(arguments, directory):
         open_gate(design, netlists[0], arguments.open_gate, copy)
         netlists[0] = copy
 
-    # Build and run with every register unknown at the start
-    say("simulating with icarus: resets with the clocks stopped, %d edges of each clock in reset, %d idle cycles"
-        % (RESET_EDGES, arguments.idle_cycles))
+    # Build once, then run each release order with every register unknown at the start
     sources = [os.path.join(REPOSITORY, "tb", "reset_xcheck_tb.sv"), design.model_path, SRAM_MODEL] + netlists
     command = build_simulation("icarus", "reset_xcheck_tb", sources, [], os.path.join(directory, "icarus"),
                                arguments.timeout)
-    command += ["+reset_edges=%d" % RESET_EDGES, "+idle_cycles=%d" % arguments.idle_cycles]
-    output = run_logged(command, os.path.join(directory, "xcheck.log"), arguments.timeout)
+    failures = 0
+    for number, (order, core_edges, ring_edges) in enumerate(ORDERS):
+        say("simulating with icarus, %s: resets with the clocks stopped, core_rst_n released after %d core_clk edges "
+            "and ring_rst_n after %d ring_clk edges, %d idle cycles, then every register read over the ring"
+            % (order, core_edges, ring_edges, arguments.idle_cycles))
+        run = command + ["+core_reset_edges=%d" % core_edges, "+ring_reset_edges=%d" % ring_edges,
+                         "+idle_cycles=%d" % arguments.idle_cycles]
+        output = run_logged(run, os.path.join(directory, "xcheck_%d.log" % number), arguments.timeout)
+        failures += judge(output)
+    return failures == 0
 
+
+def judge(output):
+    """Print one run's outputs and register reads and count what is not known."""
     values = {}
     for line in output.splitlines():
         if line.startswith(("xcheck:", "ERROR", "XCHECK")):
@@ -108,7 +120,7 @@ def check(arguments, directory):
             failures += 1
     if "XCHECK PASS" not in output.splitlines():
         failures += 1
-    return failures == 0
+    return failures
 
 
 if __name__ == "__main__":

@@ -40,7 +40,7 @@ reason = "the ring's configuration copy follows the registers until the handover
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_counters.held_counters", "u_status_counters.held_busy", "u_status_counters.held_last_job_error"]
-reason = "the core's status copy is loaded only when its acknowledge rises, and it holds until the request has fallen and risen again; the acknowledge stops during a core reset instead of clearing, so a reset neither reloads the copy nor acknowledges one that was not loaded; the ring captures the copy on the synchronized acknowledge"
+reason = "the core's status copy is loaded only when its acknowledge rises, and it holds until the request has fallen and risen again; in a core reset the copy is not loaded, the acknowledge never rises and it falls only after the request has fallen, which the ring node holds at 0 while its view of core_rst_n is asserted, so a reset neither reloads the copy while the ring may capture it nor acknowledges one that was not loaded; the ring captures the copy on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"

@@ -7,6 +7,7 @@ module reset_xcheck_tb;
   localparam realtime RingHalfPeriod = 2ns;
   localparam int ReleaseCycles = 12;
   localparam int Outputs = 8;
+  localparam int Registers = 14;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -24,9 +25,12 @@ module reset_xcheck_tb;
   logic [5:0]   fill_credit;
   logic [7:0]   ring_out_data;
   logic         ring_out_frame;
+  logic [7:0]   ring_in_data = 8'd0;
+  logic         ring_in_frame = 1'b0;
   logic [8:0]   scan_out;
 
-  int reset_edges = 5;
+  int core_reset_edges = 5;
+  int ring_reset_edges = 5;
   int idle_cycles = 400;
   int errors = 0;
   int core_edges = 0;
@@ -37,6 +41,9 @@ module reset_xcheck_tb;
   string names [Outputs] = '{"fill_tready", "fill_credit", "out_tvalid", "out_tlast", "out_tkeep", "out_tuser",
                              "ring_out_frame", "ring_out_data"};
   realtime first_unknown [Outputs];
+  logic [6:0] addresses [Registers] = '{7'h00, 7'h01, 7'h02, 7'h03, 7'h04, 7'h05, 7'h08, 7'h09, 7'h0A, 7'h0B, 7'h0C, 7'h0D, 7'h0E, 7'h0F};
+  string register_names [Registers] = '{"ID", "CONTROL", "SNAPSHOT_LOW", "SNAPSHOT_HIGH", "JOB_CONFIG", "STATUS", "BLOCKS_IN", "BLOCKS_DROPPED", "CRC_ERRORS",
+                                        "ENTRIES_IN", "ENTRIES_DROPPED", "ENTRIES_OUT", "BLOCKS_OUT", "JOBS_DONE"};
 
   nancy_cmu dut (
     .core_clk      (core_clk),
@@ -55,8 +62,8 @@ module reset_xcheck_tb;
     .out_tuser     (out_tuser),
     .out_tvalid    (out_tvalid),
     .out_tready    (1'b1),
-    .ring_in_data  (8'd0),
-    .ring_in_frame (1'b0),
+    .ring_in_data  (ring_in_data),
+    .ring_in_frame (ring_in_frame),
     .ring_out_data (ring_out_data),
     .ring_out_frame(ring_out_frame),
     .scan_en       (1'b0),
@@ -76,6 +83,31 @@ module reset_xcheck_tb;
       default: return 32'(ring_out_data);
     endcase
   endfunction
+
+  // Send a read packet for this node and collect its four data bytes
+  task automatic read_register(logic [6:0] address, output logic [31:0] value);
+    logic [7:0] bytes [6];
+    int received = -1;
+    bytes = '{{1'b0, address}, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
+    value = 'x;
+    fork
+      for (int i = 0; i < 6; i++) begin
+        @(negedge ring_clk);
+        ring_in_frame = i == 0;
+        ring_in_data = bytes[i];
+      end
+      for (int cycle = 0; cycle < 20 && received < 6; cycle++) begin
+        @(negedge ring_clk);
+        if (received < 0 && ring_out_frame === 1'b1) received = 0;
+        if (received >= 2) value[8*(received - 2) +: 8] = ring_out_data;
+        if (received >= 0) received++;
+      end
+    join
+    @(negedge ring_clk);
+    ring_in_frame = 1'b0;
+    ring_in_data = 8'd0;
+    if (received < 6) fail($sformatf("the read of register %02h did not come back", address));
+  endtask
 
   function automatic void fail(string text);
     errors++;
@@ -126,7 +158,8 @@ module reset_xcheck_tb;
   always @(negedge ring_clk) if (ring_rst_n) watch(6, 7);
 
   initial begin
-    void'($value$plusargs("reset_edges=%d", reset_edges));
+    void'($value$plusargs("core_reset_edges=%d", core_reset_edges));
+    void'($value$plusargs("ring_reset_edges=%d", ring_reset_edges));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     for (int i = 0; i < Outputs; i++) first_unknown[i] = -1;
 
@@ -142,14 +175,14 @@ module reset_xcheck_tb;
     ring_running = 1;
     fork
       begin
-        repeat (reset_edges) @(posedge core_clk);
+        repeat (core_reset_edges) @(posedge core_clk);
         @(negedge core_clk);
         core_rst_n = 1'b1;
         core_released_at = core_edges;
         $display("xcheck: core_rst_n released after %0d core_clk edges", core_edges);
       end
       begin
-        repeat (reset_edges) @(posedge ring_clk);
+        repeat (ring_reset_edges) @(posedge ring_clk);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
         ring_released_at = ring_edges;
@@ -169,6 +202,15 @@ module reset_xcheck_tb;
       if (tready_rose_at - core_released_at > ReleaseCycles)
         fail($sformatf("fill_tready rose later than %0d cycles after core_rst_n", ReleaseCycles));
     end
+    // Read the control and status registers over the ring
+    for (int i = 0; i < Registers; i++) begin
+      logic [31:0] value;
+      read_register(addresses[i], value);
+      $display("xcheck: %s reads %h", register_names[i], value);
+      if ($isunknown(value)) fail($sformatf("%s reads %h after reset", register_names[i], value));
+    end
+    repeat (4) @(negedge ring_clk);
+
     if (fill_credit !== 6'd0) fail("fill_credit is not 0 with no traffic");
     if (out_tvalid !== 1'b0) fail("out_tvalid is not 0 with no job");
     if (out_tkeep !== '1) fail("out_tkeep is not all ones");

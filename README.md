@@ -44,6 +44,7 @@ The RTL is frozen at commit `9fe8f57`, from which every database from r04 to r06
 | `1962dca` | the core's status acknowledge stops during a core reset instead of clearing, and no copy is loaded in reset | a core reset cleared the acknowledge while the ring's request was high, so the copy was reloaded with cleared counters while the ring node could be capturing it (testbench run `core_reset`, r17) |
 | `1962dca`, `2382ac7` | `LAST_JOB_ERROR` enters the status copy three cycles late, as far as `JOBS_DONE`, and the copied `BUSY` reads 1 while the core is busy or was in those cycles | the read that first showed `BUSY` 0 after a job with an input error could show `LAST_JOB_ERROR` 0 (testbench run `crc`, r17) |
 | `795984f` | the ring's start acknowledge is cleared while the ring node's view of `core_rst_n` is asserted | the four-state reset simulation of the r18 netlists left `out_tvalid`, `out_tlast` and `out_tuser` unknown, because the acknowledge had no reset and it and the core's start request held each other at X (`scripts/reset_xcheck.py`, r18) |
+| `5b82668` | the ring node holds its status copy request at 0 while its view of `core_rst_n` is asserted, and the core's status acknowledge clears in reset once its synchronized request is 0 | with `ring_rst_n` released before `core_rst_n` after power-up, the status copy request and acknowledge held each other unknown, and a read of `STATUS` and of every counter returned unknown bits on `ring_out_data` (`scripts/reset_xcheck.py` with the ring released first, on the r19 synthesized netlist) |
 
 | outline | width | height | area |
 |---|---|---|---|
@@ -78,7 +79,7 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 
 This is what continuous integration runs. It checks the model, that the bench cases match their generator, the testbench, its coverage and its mutants at both levels with `signoff run --only lock,design,bench,mutants,coverage`, the flow of `run_reader` through global placement with scan stitched, `signoff run --early` on the placed `run_reader` and on the synthesized `nancy_cmu`, and the floorplan and scan targets.
 
-`make final` builds both levels to GDS, and `make run_reader-final` or `make nancy_cmu-final` one of them, through the stages `synth`, `floorplan`, `place`, `cts`, `route` and `final`. Each stage is redone only when the content of its inputs changes, so a fresh checkout with a kept build folder rebuilds nothing. `make signoff` extracts each routed level as sign-off does, repairs it by its timing ECO (`make run_reader-eco`, `make nancy_cmu-eco`, written under `build/LEVEL/eco/`; the top's ECO routes the whole level again from its guides in a session of its own, and its decode stage `make nancy_cmu-eco-decode` then balances the fill valid decode on the routed database's extraction), signs off each ECO database with `signoff/LEVEL_eco.toml` (`SIGNOFF_FLAGS=--record` writes the verdicts to `runs/signoff.csv`), and then runs `make checks`, the project's own checks: utilization, Vt mix, scan shift through every chain, the four-state reset simulation, both latencies in netlist simulation, and flat timing across both levels. `make handoff` then collects the views of each level's ECO database (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at SS, TT and FF, and SDC by mode) and the partition's port budgets under `build/handoff/`, with checksums that show the partition views read by the top's ECO to be the handed-off files. `make bus-plan RUN=NAME` writes the bus plan (`doc/bus_plan.rst`) from the top's ECO database, the flat timing and the measured latencies. `make drc-whole`, the last step of `make signoff`, runs the flow's KLayout deck over the whole die of each level's ECO GDS (`scripts/drc_whole_die.py`), because sign-off runs it on a sample of a large die's windows. It runs the deck flat on 40 um stripes in parallel (`DRC_JOBS`, 8 by default), with the latch-up rule in a stricter form over the whole die, and fails on a marker of a rule that the flow's own design `gcd` does not break, unless the marker lies inside one kit cell whose layout alone gives it.
+`make final` builds both levels to GDS, and `make run_reader-final` or `make nancy_cmu-final` one of them, through the stages `synth`, `floorplan`, `place`, `cts`, `route` and `final`. Each stage is redone only when the content of its inputs changes, so a fresh checkout with a kept build folder rebuilds nothing. `make signoff` extracts each routed level as sign-off does, repairs it by its timing ECO (`make run_reader-eco`, `make nancy_cmu-eco`, written under `build/LEVEL/eco/`; the top's ECO routes the whole level again from its guides in a session of its own, and its decode stage `make nancy_cmu-eco-decode` then balances the fill valid decode on the routed database's extraction), signs off each ECO database with `signoff/LEVEL_eco.toml` (`SIGNOFF_FLAGS=--record` writes the verdicts to `runs/signoff.csv`), and then runs `make checks`, the project's own checks: utilization, Vt mix, scan shift through every chain, the four-state reset simulation (three release orders of the two resets, each followed by a read of every register over the ring), both latencies in netlist simulation, and flat timing across both levels. `make handoff` then collects the views of each level's ECO database (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at SS, TT and FF, and SDC by mode) and the partition's port budgets under `build/handoff/`, with checksums that show the partition views read by the top's ECO to be the handed-off files. `make bus-plan RUN=NAME` writes the bus plan (`doc/bus_plan.rst`) from the top's ECO database, the flat timing and the measured latencies. `make drc-whole`, the last step of `make signoff`, runs the flow's KLayout deck over the whole die of each level's ECO GDS (`scripts/drc_whole_die.py`), because sign-off runs it on a sample of a large die's windows. It runs the deck flat on 40 um stripes in parallel (`DRC_JOBS`, 8 by default), with the latch-up rule in a stricter form over the whole die, and fails on a marker of a rule that the flow's own design `gcd` does not break, unless the marker lies inside one kit cell whose layout alone gives it.
 
 `make -j2 signoff` runs the partition's ECO and sign-off beside the top's flow. From an empty build folder the partition takes about 40 minutes to GDS and 17 more for its ECO, and the top about 80 minutes to GDS beside it (r17, on a machine of its own; r16 took 70 minutes and 3 hours on a shared one). The top's ECO, its decode stage and its sign-off add about 2.5 hours (r19: 52 minutes for the ECO with the whole level routed from its guides; r18: 51 minutes for the decode stage and 43 for sign-off). The stages are kept in the build folder by content key, so a stopped build resumes at the stage that it had reached.
 
