@@ -83,6 +83,8 @@ This is what continuous integration runs. It checks the model, that the bench ca
 
 `make -j2 signoff` runs the partition's ECO and sign-off beside the top's flow. From an empty build folder the partition takes about 40 minutes to GDS and 17 more for its ECO, and the top about 80 minutes to GDS beside it (r17, on a machine of its own; r16 took 70 minutes and 3 hours on a shared one). The top's ECO, its decode stage and its sign-off add about 2.5 hours (r19: 52 minutes for the ECO with the whole level routed from its guides; r18: 51 minutes for the decode stage and 43 for sign-off). The stages are kept in the build folder by content key, so a stopped build resumes at the stage that it had reached.
 
+Scripts that the present layout no longer needs stay in the tree, outside the build and CI. `flow/nancy_cmu/eco_route.tcl`, the second routing session of the top's ECO in runs r14, r15 and r18, routed again the nets at the markers that the ECO's own session left. It runs with the Makefile of commit `be50fb7`, and since `795984f` the ECO routes the whole level in `flow/nancy_cmu/route_session.tcl` instead.
+
 ## Open items
 
 `signoff/pending` holds three rows: `drc_whole`, the first item below, and `nancy_cmu_rebuild` and `reset_xcheck`, the next two. The items below are weaknesses or work that has not been done. The run records give the figures.
