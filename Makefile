@@ -37,7 +37,7 @@ place_inputs = $(common_inputs) $(wildcard flow/$(1)/place.tcl flow/$(1)/resize.
 cts_inputs = $(common_inputs) $(wildcard flow/$(1)/clock_prepare.tcl flow/$(1)/corridors.tcl flow/$(1)/hold_chains.tcl) flow/$(1)/clock.tcl $(if $(filter nancy_cmu,$(1)),flow/lib/clock_tree.tcl flow/nancy_cmu/repair_limit.tcl)
 route_inputs = $(common_inputs) $(wildcard flow/$(1)/route.tcl flow/$(1)/detail_route.tcl) flow/lib/route_timing.tcl
 final_inputs = $(common_inputs)
-eco_inputs = $(common_inputs) flow/$(1)/eco.tcl $(wildcard flow/$(1)/hold_chains.tcl flow/$(1)/route_session.tcl) flow/lib/eco.tcl flow/lib/flow.tcl
+eco_inputs = $(common_inputs) flow/$(1)/eco.tcl $(wildcard flow/$(1)/hold_chains.tcl flow/$(1)/marker_nets.tcl flow/$(1)/route_session.tcl) flow/lib/eco.tcl flow/lib/flow.tcl
 abstract_inputs = $(common_inputs) flow/lib/abstract.tcl flow/lib/flow.tcl flow/lib/clock_tree.tcl
 
 # Start the top from the partition's views
@@ -247,7 +247,8 @@ $(BUILD)/$(1)/eco/results/6_final.gds: $(BUILD)/$(1)/keys/eco | $(BUILD)/$(1)/re
 	$(call orfs,$(1),/eco) $$($(1)_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_ODB=$(BUILD)/$(1)/results/6_final.odb ECO_OUT_ODB=$(BUILD)/$(1)/eco/results/6_1_fill.odb \
 		ECO_SPEF_SLOW=$(BUILD)/signoff/$(1)/parasitics/SS.spef ECO_SPEF_FAST=$(BUILD)/signoff/$(1)/parasitics/FF.spef \
-		ECO_DRC_REPORT=$(BUILD)/$(1)/eco/reports/eco_drc.rpt ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 && \
+		ECO_DRC_REPORT=$(BUILD)/$(1)/eco/reports/eco_drc.rpt ECO_ROUTE_DRC=$(BUILD)/$(1)/reports/5_route_drc.rpt \
+		ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 && \
 	$(if $(wildcard flow/$(1)/route_session.tcl),$(call orfs,$(1),/eco) $$($(1)_eco_settings) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/route_session.tcl \
 		RUN_LOG_NAME_STEM=6_eco_route ECO_OUT_ODB=$(BUILD)/$(1)/eco/results/6_1_fill.odb \
 		ECO_DRC_REPORT=$(BUILD)/$(1)/eco/reports/eco_drc.rpt &&) \
@@ -319,7 +320,7 @@ signoff-nancy_cmu_eco: signoff-nancy_cmu run_reader-views
 # routed ECO database, and route the nets that this touches
 # The stage edits the ECO's database in place, so it runs once for each ECO
 # database and set of its own scripts.
-decode_inputs = flow/nancy_cmu/eco_decode.tcl flow/nancy_cmu/decode_balance.tcl flow/nancy_cmu/route_session.tcl
+decode_inputs = flow/nancy_cmu/eco_decode.tcl flow/nancy_cmu/decode_balance.tcl flow/nancy_cmu/marker_nets.tcl flow/nancy_cmu/route_session.tcl
 
 .PHONY: nancy_cmu-eco-decode
 nancy_cmu-eco-decode: $(BUILD)/nancy_cmu/eco/decode.done

@@ -4,12 +4,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_LIB)/flow.tcl
 source $::env(FLOW_LIB)/eco.tcl
+source [file join [file dirname [info script]] marker_nets.tcl]
 set_thread_count $::env(NUM_CORES)
 
 # Let the incremental round end with the GCells left over
 # The routed design keeps the few GCells one track over on the east edge of
-# u_run5 that the flow's global routing ended with, and detailed routing
-# resolved them there.
+# u_run5 that the flow's global routing ended with. Detailed routing resolved
+# them there up to r19, and in r20 left five shorts of one net with u_run5,
+# whose guides the ECO therefore widens ahead of its routing session
+# (marker_nets.tcl).
 rename global_route global_route_strict
 proc global_route {args} {
     if {[lsearch -exact $args -end_incremental] >= 0} {
@@ -551,6 +554,9 @@ proc detailed_route {args} {
         }
     }
     puts "eco: wires of $cleared nets removed, $unrouted nets left for the routing session"
+
+    # Widen the guides of the nets at the route stage's partition markers
+    unroute_marker_nets $::env(ECO_ROUTE_DRC)
 }
 
 # Repair the routed database in one round

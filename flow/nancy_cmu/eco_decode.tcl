@@ -114,6 +114,10 @@ foreach name [dict keys $touched] {
 puts "eco decode: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
+# Route again the nets at the markers that the ECO's session left
+source [file join [file dirname [info script]] marker_nets.tcl]
+unroute_marker_nets [file join $::env(REPORTS_DIR) eco_drc.rpt]
+
 # Leave the touched nets to a routing session of their own
 # Routed in this session, the r15 decode stage stopped once on a pin without
 # access points (DRT-1231), and the r18 ECO three times in four runs, so
