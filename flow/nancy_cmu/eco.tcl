@@ -32,7 +32,10 @@ proc global_route {args} {
 # extracted parasitics, which lack the wires to the moved sinks, so a large
 # move looks free to it: in r19, 160 sinks moved onto the builder reset
 # inverter (_1750_) read as met, and routed they gave it 1.3 ns of slew and
-# -412.8 ps of setup.
+# -412.8 ps of setup. For the same reason no sink moves more than 50 um from
+# the driver of that net. In r20 the inverter _2074_ in the east strip moved
+# off ten BUFx6f repeaters onto the output station's out_valid register,
+# 496 um west, and routed that net read 1.04 ns of slew and -202.8 ps.
 proc find_iterm {name} {
     set block [ord::get_db_block]
     set iterm [$block findITerm $name]
@@ -67,18 +70,34 @@ proc shortcut_buffer_chains {} {
         }
     }
     set moved 0
+    set distant 0
+    set reach [expr {50 * [$block getDbUnitsPerMicron]}]
     set added [dict create]
     foreach {name root} [lsort -unique -stride 2 $moves] {
         set iterm [find_iterm $name]
         set net [$block findNet $root]
         if {$iterm eq "NULL" || $net eq "NULL" || [$iterm getNet] eq $net} continue
         if {[dict exists $added $root] && [dict get $added $root] >= 8} continue
+
+        # Keep the sink on its chain when it lies far from the net's driver
+        lassign [[$iterm getInst] getLocation] x y
+        set far 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                lassign [[$driver getInst] getLocation] driver_x driver_y
+                set far [expr {abs($x - $driver_x) + abs($y - $driver_y) > $reach}]
+            }
+        }
+        if {$far} {
+            incr distant
+            continue
+        }
         dict incr added $root
         $iterm disconnect
         $iterm connect $net
         incr moved
     }
-    puts "eco: $moved sinks moved off buffer chains"
+    puts "eco: $moved sinks moved off buffer chains, $distant left on them as too far from the driver"
     return $moved
 }
 
