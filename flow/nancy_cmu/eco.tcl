@@ -33,9 +33,12 @@ proc global_route {args} {
 # move looks free to it: in r19, 160 sinks moved onto the builder reset
 # inverter (_1750_) read as met, and routed they gave it 1.3 ns of slew and
 # -412.8 ps of setup. For the same reason no sink moves more than 50 um from
-# the driver of that net. In r20 the inverter _2074_ in the east strip moved
-# off ten BUFx6f repeaters onto the output station's out_valid register,
-# 496 um west, and routed that net read 1.04 ns of slew and -202.8 ps.
+# the driver of that net, nor onto a register's output. In r20 the inverter
+# _2074_ in the east strip moved off ten BUFx6f repeaters onto the output
+# station's out_valid register, 496 um west, and routed that net read 1.04 ns
+# of slew and -202.8 ps. One sink moved onto the output of the packer's
+# final_pending register slowed it by 48 ps, and the paths through its own
+# chain to out_data went from +24.0 to -59.6 ps.
 proc find_iterm {name} {
     set block [ord::get_db_block]
     set iterm [$block findITerm $name]
@@ -80,12 +83,13 @@ proc shortcut_buffer_chains {} {
         if {[dict exists $added $root] && [dict get $added $root] >= 8} continue
 
         # Keep the sink on its chain when it lies far from the net's driver
+        # or when a register drives the net
         lassign [[$iterm getInst] getLocation] x y
         set far 0
         foreach driver [$net getITerms] {
             if {[$driver isOutputSignal]} {
                 lassign [[$driver getInst] getLocation] driver_x driver_y
-                set far [expr {abs($x - $driver_x) + abs($y - $driver_y) > $reach}]
+                set far [expr {abs($x - $driver_x) + abs($y - $driver_y) > $reach || [[[$driver getInst] getMaster] isSequential]}]
             }
         }
         if {$far} {
@@ -97,7 +101,7 @@ proc shortcut_buffer_chains {} {
         $iterm connect $net
         incr moved
     }
-    puts "eco: $moved sinks moved off buffer chains, $distant left on them as too far from the driver"
+    puts "eco: $moved sinks moved off buffer chains, $distant left on them, too far from the driver or behind a register"
     return $moved
 }
 
