@@ -374,7 +374,36 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 0
      - 0 router markers after the ECO
      - 194,937
-
+   * - r20
+     - ``6705f39``
+     - run_reader
+     - rebuilt from an empty build folder, ECO, signed off (SIGNOFF PASS, 28 checks)
+     - +7.6 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 21,872
+   * - r20
+     - ``efbbfa4``
+     - nancy_cmu
+     - rebuilt to GDS at ``5b82668`` from an empty build folder
+     - -35.1 (repair after global routing)
+     - -82.7
+     - +5.0 (clock stage)
+     - 238
+     - 5 shorts of one net with ``u_run5``
+     - 194,937
+   * - r20
+     - ``aad39da``
+     - nancy_cmu
+     - ECO routed from its guides, widened at the partition markers; not signed off, setup missed on nets that the chain shortcut loaded
+     - -202.8 (decode stage's read of the ECO database, SS)
+     - -1,945.1
+     - -1.0 (same read)
+     - 238 (route stage)
+     - 0 router markers after the ECO
+     - 194,937
 Records
 -------
 
@@ -398,3 +427,4 @@ Records
 * `r17: start and status handshakes against resets, scan_en timed in shift mode <r17_handshake_resets.rst>`_
 * `r18: the top's ECO at the new RTL, a partition bench, and an unknown at the east port <r18_top_eco_reset_xcheck.rst>`_
 * `r19: the top rebuilt with a reset on the start acknowledge, and its ECO routed from guides <r19_top_rebuild_reset_fix.rst>`_
+* `r20: the status copy handshake after power-up, and the top laid out again <r20_status_copy_reset.rst>`_
