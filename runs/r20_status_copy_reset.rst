@@ -64,7 +64,14 @@ A report on the same database and extraction (OpenROAD, the flow SDC) gave 37 fa
 
 Before the ECO, ``_2074_`` (in the east strip at x = 1,098.4 um) took that signal from the end of a chain of ten BUFx6f repeaters along the south corridor from the register at x = 602.0 um. The ECO's chain shortcut moved it onto the register's own net, 496 um away. Its timer kept that net's extracted parasitics, which have no wire to the moved sink, so it read the move as a gain. The second group is the packer's output data, where one sink from behind three buffers was moved onto the output of the ``final_pending`` register. That net grew from 1.8 fF to 11.9 fF, the register's clock-to-output went from 72.2 ps to 120.7 ps at SS, and the paths through its own chain to ``u_block_builder/packer/out_data[249]`` went from +24.0 ps before the ECO to -59.6 ps. This is the trap of the 160 sinks in r19, which the limit of 8 sinks a net did not close. The decode stage was stopped in its routing session.
 
-The chain shortcut now keeps a sink on its chain when it lies more than 50 um from the driver of the net ahead of the chain, or when a register drives that net (commits ``df8f40f`` and ``bb57a8b``). The ECO was started again at ``bb57a8b``.
+The chain shortcut now keeps a sink on its chain when it lies more than 50 um from the driver of the net ahead of the chain, or when a register drives that net (commits ``df8f40f`` and ``bb57a8b``). The ECO was run again at ``bb57a8b``. It took the same seven tap stages off, moved 2 sinks and left 3 on their chains, and read +10.93 ps and +0.16 ps before routing. Its session went from 20,257 markers to 3,349, 2,568, 165, 32 and 0, and the stage took 5,415 s. On its sign-off extraction (``signoff run --only parasitics``) OpenROAD reads::
+
+    worst slack max -15.36
+    tns max -145.00
+    worst slack min -2.66
+    u_builder_reset.stage[2]$_DFF_P_ -> u_block_builder/packer/restart_offsets[144]$_SDFF_PP0_   -15.4 (VIOLATED)
+
+The decode stage has not run on that database.
 
 Results
 -------
@@ -93,6 +100,9 @@ Results
    * - top setup at SS after the ECO (sign-off extraction)
      - -124.2 ps (``645185c``)
      - -202.8 ps (``aad39da``)
+   * - top setup at SS after the ECO at ``bb57a8b`` (sign-off extraction, before the decode stage)
+     - not run
+     - -15.4 ps, hold -2.7 ps
    * - router markers after the ECO
      - 0
      - 0
@@ -110,7 +120,7 @@ Results
 Not run
 -------
 
-* The decode stage, the top's sign-off, flat timing, utilization and the Vt mix on an ECO database at ``5b82668``. The decode stage on the database of ``aad39da`` was stopped in its routing session.
+* The decode stage, the top's sign-off, flat timing, utilization and the Vt mix on an ECO database at ``5b82668``. The decode stage on the database of ``aad39da`` was stopped in its routing session, and it has not run on the database of ``bb57a8b``.
 * ``make drc-whole``, ``make handoff`` and ``make bus-plan``.
 * The four-state check, scan shift and the latencies were run on the netlist of the ECO at ``aad39da`` only, whose database misses setup.
 * Why the global router counted M6 capacity inside the east edge of ``u_run5``, and the over-capacity corner of the east strip.

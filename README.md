@@ -4,7 +4,7 @@ nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controlle
 
 ![nancy_cmu after its ECO in r20, before the decode stage: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_r20_eco.png)
 
-The release is **not signed off** at the present RTL. Commits `795984f` and `5b82668` give the control ring's start and status copy handshakes a known state after power-up, in either order of the two reset releases. The four-state reset simulation (`scripts/reset_xcheck.py`, three release orders, each followed by a read of every register over the ring) passes at that RTL on the top's synthesized netlist and on the netlist of its r20 ECO, with the partition's ECO netlist. In r20 both levels were built again from an empty build folder. `run_reader` passed the sign-off command on its ECO database again (SIGNOFF PASS, 28 checks, with the figures of r11). The top was routed to GDS, and its ECO routed the whole level again to 0 markers, but on the sign-off extraction of that database it reads -202.8 ps of setup at SS, on nets to which the ECO's chain shortcut had moved distant sinks. The ECO now keeps such sinks on their chains (commit `bb57a8b`), and no ECO database at that commit has been through the decode stage and sign-off. `signoff/pending` lists this as `nancy_cmu_rebuild` and `reset_xcheck`. Both levels passed the sign-off command on their ECO databases with the RTL of commit `1962dca` (run r18): `run_reader` with SIGNOFF PASS, 28 checks, and `nancy_cmu` with SIGNOFF PASS, 29 checks (setup +2.6 ps at SS, hold +0.3 ps at FF), with flat timing met across both levels. The whole-die DRC that `make signoff` runs fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
+The release is **not signed off** at the present RTL. Commits `795984f` and `5b82668` give the control ring's start and status copy handshakes a known state after power-up, in either order of the two reset releases. The four-state reset simulation (`scripts/reset_xcheck.py`, three release orders, each followed by a read of every register over the ring) passes at that RTL on the top's synthesized netlist and on the netlist of its r20 ECO, with the partition's ECO netlist. In r20 both levels were built again from an empty build folder. `run_reader` passed the sign-off command on its ECO database again (SIGNOFF PASS, 28 checks, with the figures of r11). The top was routed to GDS, and its ECO routed the whole level again to 0 markers, but on the sign-off extraction of that database it reads -202.8 ps of setup at SS, on nets to which the ECO's chain shortcut had moved distant sinks. The ECO now keeps such sinks on their chains (commit `bb57a8b`). Routed at that commit (0 markers), the top reads -15.4 ps of setup at SS (TNS -145.0 ps, from the builder's reset pipeline into the packer) and -2.7 ps of hold on the sign-off extraction, and has not been through the decode stage and sign-off. `signoff/pending` lists this as `nancy_cmu_rebuild` and `reset_xcheck`. Both levels passed the sign-off command on their ECO databases with the RTL of commit `1962dca` (run r18): `run_reader` with SIGNOFF PASS, 28 checks, and `nancy_cmu` with SIGNOFF PASS, 29 checks (setup +2.6 ps at SS, hold +0.3 ps at FF), with flat timing met across both levels. The whole-die DRC that `make signoff` runs fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
 
 ## Targets and results
 
@@ -90,7 +90,7 @@ Scripts that the present layout no longer needs stay in the tree, outside the bu
 `signoff/pending` holds three rows: `drc_whole`, the first item below, and `nancy_cmu_rebuild` and `reset_xcheck`, the next two. The items below are weaknesses or work that has not been done. The run records give the figures.
 
 - Sign-off runs the kit's deck on a sample of the top's 10 um windows (400 of 1,998 in r15). `make drc-whole` runs it over the whole die. On the partition's ECO GDS it fails on 2 markers of `M4.W.5` (minimum M4 width), a 40 nm via landing at the pin of `inner_entry[156]` on the east edge, whose pin shape lies on the pin datatype that the deck does not read (r16). It has not run in full on the top, where it would take about 36 CPU hours in its present form. One stripe of the top's routed GDS before its ECO also gave markers of `V6.M7.AUX.2`, `V7.M8.AUX.2` at the top's grid vias and a few of `M6.S.2` and `M6.S.3`, rules that `gcd` does not break (r16).
-- The top has no signed-off database at the present RTL (r20). Its placement now keeps the block builder's reset pipeline inside the builder, which removed the late clock region `u_run3` of r19, and on the sign-off extraction of the routed database the ECO read -4.1 ps of setup and -47.9 ps of hold before its repair. Its chain shortcut then moved the inverter `_2074_` off a chain of ten repeaters onto the output station's `out_valid` register 496 um away, and one sink onto the packer's `final_pending` register. Its timer read both moves as free on the extracted parasitics (+10.9 ps before routing), and routed they gave -202.8 ps and -59.6 ps at SS. The ECO now moves no sink more than 50 um from the net's driver or onto a register's output (commit `bb57a8b`). No ECO database at that commit has been through the decode stage and sign-off. In r19 an ECO that also aligned the clock region taps of the top's own registers (`31324fd`) crashed in the timer during its setup repair (signal 11 in the required-time search), twice, each time after its hold chain trim had taken a buffer off, and the cause is not known.
+- The top has no signed-off database at the present RTL (r20). Its placement now keeps the block builder's reset pipeline inside the builder, which removed the late clock region `u_run3` of r19, and on the sign-off extraction of the routed database the ECO read -4.1 ps of setup and -47.9 ps of hold before its repair. Its chain shortcut then moved the inverter `_2074_` off a chain of ten repeaters onto the output station's `out_valid` register 496 um away, and one sink onto the packer's `final_pending` register. Its timer read both moves as free on the extracted parasitics (+10.9 ps before routing), and routed they gave -202.8 ps and -59.6 ps at SS. The ECO now moves no sink more than 50 um from the net's driver or onto a register's output (commit `bb57a8b`). Routed at that commit, the ECO database reads -15.4 ps of setup at SS (`u_builder_reset.stage[2]` into `u_block_builder/packer/restart_offsets[144]`) and -2.7 ps of hold before the decode stage, which has not run on it. In r19 an ECO that also aligned the clock region taps of the top's own registers (`31324fd`) crashed in the timer during its setup repair (signal 11 in the required-time search), twice, each time after its hold chain trim had taken a buffer off, and the cause is not known.
 - Global routing of the top ends over capacity on M6 (238 in r20) where the east strip meets the south-east corner of `u_run5`. In r20 one net there was guided onto M6 inside the partition's edge and kept five shorts with it through 30 rounds of detailed routing. The ECO and the decode stage route the nets at such markers again over wider guides (`flow/nancy_cmu/marker_nets.tcl`), and the r20 ECO routed to 0 markers, but the over-capacity corner itself is not mended.
 - The four-state reset simulation passes on the netlist of the top's r20 ECO, but that database misses setup, and no ECO netlist at the present RTL is signed off yet.
 - The thinnest margins are at the fill port: setup +2.6 ps at SS (`fill_tvalid` into the west station's data clock gate) and hold +0.3 ps at FF (`fill_tdata[44]`) in the top's r18 sign-off. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
