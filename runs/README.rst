@@ -404,6 +404,17 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 238 (route stage)
      - 0 router markers after the ECO
      - 194,937
+   * - r20
+     - ``bb57a8b``
+     - nancy_cmu
+     - ECO again with the chain shortcut bounded; not signed off, decode stage not run
+     - -15.4 (sign-off extraction of the ECO database, SS)
+     - -145.0
+     - -2.7 (same extraction)
+     - 238 (route stage)
+     - 0 router markers after the ECO
+     - 194,937
+
 Records
 -------
 
