@@ -1,5 +1,5 @@
 r20: the status copy handshake after power-up, and the top laid out again
-========================================================================
+=========================================================================
 
 This run took the RTL of commit ``5b82668`` through both levels. In it the ring node holds its status copy request at 0 while its view of ``core_rst_n`` is asserted, and the core's status acknowledge clears in reset once its synchronized request is 0. The top's placement also puts the block builder's reset pipeline inside the builder (commit ``efbbfa4``). The top was first built to GDS in the clean clone ``/var/cache/nancy-cmu/release`` with the partition's kept stages. That build folder was then lost with its machine, so both levels were built again from an empty folder with ``make -j2 NUM_CORES=10 run_reader-views signoff-nancy_cmu``, followed by ``make NUM_CORES=10 nancy_cmu-eco`` and the stages below. The second build gave the same figures as the first at every stage that both reached (4,860 hold buffers at the clock stage, global routing overflow 238, and the same marker counts in each detailed routing round).
 
