@@ -345,6 +345,8 @@ module ring_node (
 
     // The copied BUSY lags a start by one copy round, so BUSY is held from
     // the handoff until a copy requested after the handoff has arrived.
+    // A core reset also ends the handoff, because it clears the acknowledge
+    // before the ring may have seen the core's request fall.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             busy_hold <= 1'b0;
@@ -359,7 +361,7 @@ module ring_node (
             handoff_done <= 1'b0;
             fresh_request <= 1'b0;
         end else begin
-            if (start_acknowledge && !start_request_sync) begin
+            if ((start_acknowledge && !start_request_sync) || !core_reset_n) begin
                 handoff_done <= 1'b1;
             end
             if (handoff_done && !copy_request && !copy_acknowledge_sync) begin
