@@ -1210,9 +1210,14 @@ module nancy_cmu_tb;
       if (!expect_run && complete) fail({where, ": the job taken before the reset ran"});
       if (!complete) begin
         reg_check(RegControl, 32'h0, '1, " with no job running after a core reset");
+        reg_check(RegStatus, 32'h0, 32'h1, {" with no job running after a ", where});
         if (sink.next_beat != sink.expected_count - EmptyBeats) fail({where, ": part of the lost job came out"});
         run_added_job("again after the core reset");
-      end else count_added_job();
+      end else begin
+        count_added_job();
+        ring.wait_cycles(StatusSettle);
+        reg_check(RegStatus, 32'h0, 32'h1, {" after the job that ran after a ", where});
+      end
       if (complete) $display("core: reset %0d ns after the last beat, %s the handover, START read %0d in reset, job ran",
                              step, relation, ones > 0);
       else $display("core: reset %0d ns after the last beat, %s the handover, START read %0d in reset, job lost",

@@ -45,6 +45,7 @@ The RTL is frozen at commit `9fe8f57`, from which every database from r04 to r06
 | `1962dca`, `2382ac7` | `LAST_JOB_ERROR` enters the status copy three cycles late, as far as `JOBS_DONE`, and the copied `BUSY` reads 1 while the core is busy or was in those cycles | the read that first showed `BUSY` 0 after a job with an input error could show `LAST_JOB_ERROR` 0 (testbench run `crc`, r17) |
 | `795984f` | the ring's start acknowledge is cleared while the ring node's view of `core_rst_n` is asserted | the four-state reset simulation of the r18 netlists left `out_tvalid`, `out_tlast` and `out_tuser` unknown, because the acknowledge had no reset and it and the core's start request held each other at X (`scripts/reset_xcheck.py`, r18) |
 | `5b82668` | the ring node holds its status copy request at 0 while its view of `core_rst_n` is asserted, and the core's status acknowledge clears in reset once its synchronized request is 0 | with `ring_rst_n` released before `core_rst_n` after power-up, the status copy request and acknowledge held each other unknown, and a read of `STATUS` and of every counter returned unknown bits on `ring_out_data` (`scripts/reset_xcheck.py` with the ring released first, on the r19 synthesized netlist) |
+| `fc1ee7b` | the ring node ends its wait for the start handoff while its view of `core_rst_n` is asserted, so the first status copy after a core reset clears the held `BUSY` | since `795984f` a core reset that came within about two ring cycles after a start handover cleared the start acknowledge before the ring node had seen the core's request fall, and `STATUS.BUSY` then read 1 with no job running until the next handover or a ring reset (testbench run `core_reset`, which now reads `STATUS` after each of its reset steps) |
 
 | outline | width | height | area |
 |---|---|---|---|
