@@ -41,8 +41,20 @@ foreach net [$block getNets] {
     dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
-# Delay the short branches, then size the decode
+# Size the paths that the ECO's routing session left short of setup
+# The ECO repairs on the extraction of the route stage and then routes the
+# whole level again, so the wires that it timed are not the ones that it
+# leaves. In r20 the builder's reset pipeline into the packer came out
+# 15.4 ps short at SS on the extraction of the ECO at bb57a8b. Only sizing is
+# allowed here, because a new cell's wires would have no parasitics.
 global_route -start_incremental
+repair_timing -setup -setup_margin 5.0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+    -skip_vt_swap -skip_crit_vt_swap
+puts "eco decode: after setup sizing"
+report_worst_slack -max
+report_worst_slack -min
+
+# Delay the short branches, then size the decode
 for {set pass 0} {$pass < 3} {incr pass} {
     if {[delay_hold_branches 2.0 3.0 eco_decode_branch_$pass] == 0} break
 }
