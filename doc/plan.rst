@@ -123,7 +123,7 @@ Resets
 
 Each reset input feeds a two-flop synchronizer in its own domain, asserted asynchronously and released synchronously. Every other register uses a synchronous reset from a pipelined reset tree of equal depth to every consumer, because the ASAP7 scan flops have no asynchronous reset. The partitions' ``rst_n`` pins are one stage of that tree. ``fill_tready``, ``fill_credit`` and ``out_tvalid`` are gated by ``core_rst_n`` and ``ring_out_frame`` by ``ring_rst_n`` directly, so they fall even with the clock stopped, and are released only after every register behind them has left reset.
 
-``core_rst_n`` also feeds a second synchronizer on ``ring_clk``. Its output, asserted asynchronously and released one ring cycle after the start request's own synchronizer has settled, stops the ring node from handing a start to a core in reset, whether ``core_clk`` runs or is stopped. The output of the ring reset synchronizer stops handovers in the same way during a ring reset. Neither handshake's acknowledge is raised or cut short by the reset of its own side. The ring's start acknowledge ignores the ring reset, and the core's status acknowledge never rises during a core reset and falls only once the ring's request has fallen, so that a reset of one side never reopens a copy that the ring node may be capturing. Both handshakes are tied to the ring node's view of ``core_rst_n``. While it is asserted, the start acknowledge is cleared, because the core discards a start handed over before its reset, and the status copy request is held at 0. These two terms also give both handshakes a known state after power-up, whichever reset is released first, where each acknowledge and its request would otherwise hold each other unknown. Each status copy takes the counters and ``LAST_JOB_ERROR`` from one core cycle, three cycles behind the events, and ``BUSY`` as 1 when the core was busy in any of those cycles, so a copy that shows ``BUSY`` 0 carries the ended job's count and flag.
+``core_rst_n`` also feeds a second synchronizer on ``ring_clk``. Its output, asserted asynchronously and released one ring cycle after the start request's own synchronizer has settled, stops the ring node from handing a start to a core in reset, whether ``core_clk`` runs or is stopped. The output of the ring reset synchronizer stops handovers in the same way during a ring reset. Neither handshake's acknowledge is raised or cut short by the reset of its own side. The ring's start acknowledge ignores the ring reset, and the core's status acknowledge never rises during a core reset and falls only once the ring's request has fallen, so that a reset of one side never reopens a copy that the ring node may be capturing. Both handshakes are tied to the ring node's view of ``core_rst_n``. While it is asserted, the start acknowledge is cleared, because the core discards a start handed over before its reset, and the status copy request is held at 0. These two terms also give both handshakes a known state after power-up, whichever reset is released first, where each acknowledge and its request would otherwise hold each other unknown. Each status copy takes the counters and ``LAST_JOB_ERROR`` from one core cycle, three cycles behind the events, and ``BUSY`` as 1 when the core was busy in any of those cycles, so a copy that shows ``BUSY`` 0 carries the ended job's count and flag. The ring node also reads ``BUSY`` as 1 from a handover until a copy requested after the core's start request has fallen arrives. A core reset ends that wait as well, because it clears the start acknowledge before the ring node may have seen the request fall, so the first copy after the reset reads 0.
 
 Scan
 ~~~~
