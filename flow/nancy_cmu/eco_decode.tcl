@@ -54,6 +54,51 @@ puts "eco decode: after setup sizing"
 report_worst_slack -max
 report_worst_slack -min
 
+# Size up the drivers that the ECO's routing session left over the slew limit
+# The ECO sizes such drivers on the route stage's extraction and then routes
+# the level again. In r21 two BUFx3 of the fill bus to u_run4 and u_run5
+# (place16186, place15622) came out at 0.333 and 0.329 ns at SS on the
+# extraction of its database, against the 0.32 ns of the kit's Liberty.
+set slew_drivers {}
+foreach corner {WC BC} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+            set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+            if {[llength $driver] == 1} {
+                lappend slew_drivers [get_full_name [get_cells -of_objects $driver]]
+            } else {
+                lappend slew_drivers $name
+            }
+        }
+    }
+}
+set slew_left 0
+foreach name [lsort -unique $slew_drivers] {
+    set cell [get_cells -quiet $name]
+    set master [expr {[llength $cell] == 1 ? [get_name [get_lib_cells -of_objects $cell]] : "none"}]
+    set drive 0
+    regexp {x(\d+)} $master -> drive
+    set larger ""
+    foreach other [size_family $master] {
+        regexp {x(\d+)} $other -> size
+        if {$size > $drive} {
+            set larger $other
+            set drive $size
+        }
+    }
+    if {$larger eq ""} {
+        puts "eco decode: $name ($master) has no larger size, its slew stays"
+        incr slew_left
+        continue
+    }
+    replace_cell $cell $larger
+    puts "eco decode: $name from $master to $larger for slew"
+}
+puts "eco decode: [llength [lsort -unique $slew_drivers]] drivers over the slew limit, $slew_left left"
+
 # Delay the short branches, then size the decode
 for {set pass 0} {$pass < 3} {incr pass} {
     if {[delay_hold_branches 2.0 3.0 eco_decode_branch_$pass] == 0} break
