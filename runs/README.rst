@@ -414,6 +414,36 @@ Each row is one run of the flow. Timing is setup at SS (0.63 V, 100 C) with 5% d
      - 238 (route stage)
      - 0 router markers after the ECO
      - 194,937
+   * - r21
+     - ``fc1ee7b``
+     - run_reader
+     - rebuilt from an empty build folder, ECO, signed off (SIGNOFF PASS, 29 checks)
+     - +7.6 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 21,872
+   * - r21
+     - ``fc1ee7b``
+     - nancy_cmu
+     - rebuilt to GDS from an empty build folder
+     - -13.8 (repair after global routing)
+     - -49.3
+     - -6.1 (clock stage)
+     - 0
+     - 0
+     - 194,937
+   * - r21
+     - ``e30494c``
+     - nancy_cmu
+     - ECO, decode stage with setup and slew sizing, signed off (SIGNOFF PASS, 30 checks), flat timing and checks pass
+     - +6.5 (sign-off, SS)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0
+     - 194,937
 
 Records
 -------
@@ -439,3 +469,4 @@ Records
 * `r18: the top's ECO at the new RTL, a partition bench, and an unknown at the east port <r18_top_eco_reset_xcheck.rst>`_
 * `r19: the top rebuilt with a reset on the start acknowledge, and its ECO routed from guides <r19_top_rebuild_reset_fix.rst>`_
 * `r20: the status copy handshake after power-up, and the top laid out again <r20_status_copy_reset.rst>`_
+* `r21: BUSY after a core reset at a start handover, and both levels laid out again <r21_busy_after_core_reset.rst>`_

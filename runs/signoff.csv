@@ -14,19 +14,19 @@ nancy_cmu,synth_cells,41489
 nancy_cmu,timed_endpoints,48010
 nancy_cmu,wire_length_um,890528
 nancy_cmu_eco,bench_input_entries_per_cycle,0.989
-nancy_cmu_eco,cell_area_um2,8365.77
+nancy_cmu_eco,cell_area_um2,8396.77
 nancy_cmu_eco,core_area_um2,192166
 nancy_cmu_eco,die_area_um2,194937
 nancy_cmu_eco,excepted_endpoints,32801
 nancy_cmu_eco,exceptions,19
-nancy_cmu_eco,hold_slack_ns,0.000316
+nancy_cmu_eco,hold_slack_ns,0.005273
 nancy_cmu_eco,max_delays_ns,41.333
 nancy_cmu_eco,period_ns,1.111
-nancy_cmu_eco,power_mw,148.741
-nancy_cmu_eco,setup_slack_ns,0.002593
-nancy_cmu_eco,synth_cells,41515
+nancy_cmu_eco,power_mw,148.999
+nancy_cmu_eco,setup_slack_ns,0.00654
+nancy_cmu_eco,synth_cells,41532
 nancy_cmu_eco,timed_endpoints,58509
-nancy_cmu_eco,wire_length_um,860505
+nancy_cmu_eco,wire_length_um,865132
 run_reader,bench_input_entries_per_cycle,0.989
 run_reader,cell_area_um2,5172.85
 run_reader,core_area_um2,21675.7

@@ -2,35 +2,35 @@
 
 nancy-cmu is the LSM-tree compaction merge unit of a key-value storage controller, in ASAP7 at 900 MHz. It takes six sorted runs of 4 KiB data blocks from one 256-bit fill stream, merges them by key, keeps the versions that live snapshots can still see, drops bottommost tombstones, and writes new prefix-compressed data blocks with restart points, fence keys and a CRC32C to the flash write path. It is built as six placements of one hardened partition, `run_reader` (CRC check, double buffer of four 64 x 256 SRAMs, entry decoder and one merge node each), around the top logic of `nancy_cmu` (root merge node, version filter, block builder, stations and control ring node), in a strip of about 6:1.
 
-![nancy_cmu after its ECO in r20, before the decode stage: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_r20_eco.png)
+![nancy_cmu after its ECO and decode stage in r21: six run_reader partitions, the top logic in the centre, corridors along the north and south edges](runs/pictures/nancy_cmu_r21_eco.png)
 
-The release is **not signed off** at the present RTL. Commits `795984f` and `5b82668` give the control ring's start and status copy handshakes a known state after power-up, in either order of the two reset releases. The four-state reset simulation (`scripts/reset_xcheck.py`, three release orders, each followed by a read of every register over the ring) passes at that RTL on the top's synthesized netlist and on the netlist of its r20 ECO, with the partition's ECO netlist. In r20 both levels were built again from an empty build folder. `run_reader` passed the sign-off command on its ECO database again (SIGNOFF PASS, 28 checks, with the figures of r11). The top was routed to GDS, and its ECO routed the whole level again to 0 markers, but on the sign-off extraction of that database it reads -202.8 ps of setup at SS, on nets to which the ECO's chain shortcut had moved distant sinks. The ECO now keeps such sinks on their chains (commit `bb57a8b`). Routed at that commit (0 markers), the top reads -15.4 ps of setup at SS (TNS -145.0 ps, from the builder's reset pipeline into the packer) and -2.7 ps of hold on the sign-off extraction, and has not been through the decode stage and sign-off. `signoff/pending` lists this as `nancy_cmu_rebuild` and `reset_xcheck`. Both levels passed the sign-off command on their ECO databases with the RTL of commit `1962dca` (run r18): `run_reader` with SIGNOFF PASS, 28 checks, and `nancy_cmu` with SIGNOFF PASS, 29 checks (setup +2.6 ps at SS, hold +0.3 ps at FF), with flat timing met across both levels. The whole-die DRC that `make signoff` runs fails on two markers in the partition and has not run on the top. Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`.
+Both levels pass the sign-off command at the present RTL (commit `fc1ee7b`), in run r21, built from an empty build folder. `run_reader` gives SIGNOFF PASS on its ECO database (29 checks), and `nancy_cmu` gives SIGNOFF PASS on its ECO database after the decode stage (30 checks, setup +6.5 ps at SS, hold +5.3 ps at FF). Flat timing across both levels passes in both modes at SS and FF, and so do the project's other checks on those databases: utilization, Vt mix, scan shift through every chain, the four-state reset simulation (three release orders of the two resets, each followed by a read of every register over the ring) and both latencies in netlist simulation. The stages were run one after another with their make targets (`run_reader-views`, `signoff-nancy_cmu`, `nancy_cmu-eco`, `nancy_cmu-eco-decode`), each sign-off with `signoff run`, and the checks with the commands of `make checks`, rather than as one `make signoff`. The release is still **not signed off in full**, because the whole-die DRC that `make signoff` runs fails on two markers in the partition and has not run on the top (`signoff/pending` row `drc_whole`). Each level is scanned, clocked, routed and streamed to GDS by `make final`, and each has a scripted ECO stage (`make run_reader-eco`, `make nancy_cmu-eco`). Release 1.0 (tag `v1.0`, commit `0cf9adc`, run record r15) was signed off at both levels with the RTL before `1962dca`, and the last top layout before r21 that passed the sign-off command is that of r18 (commit `ab12b58`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11, again in r17 and r18). nancy_cmu ECO database, sign-off: +2.6 ps (`fill_tvalid` into the west station's data clock gate), with the RTL of `1962dca`. The r20 top at the present RTL reads -202.8 ps after its ECO at `aad39da` (decode stage's read of the sign-off extraction) and is not signed off | r11, r18, r20 |
-| hold at SS and FF | met | run_reader ECO database, sign-off: +9.5 ps at the worst corner (r11). nancy_cmu ECO database, sign-off: +0.3 ps at FF (`fill_tdata[44]` into `beat_data[44]`), +26.0 ps at SS | r11, r18 |
-| sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 28 checks passed, r18, with the partition bench, and again in r20 on a database built from an empty build folder). nancy_cmu: SIGNOFF PASS on its ECO database after the decode stage (`signoff/nancy_cmu_eco.toml --record`, 29 checks passed, r18). Not run on the r20 top | r18, r20 |
-| port skew at port registers | 55.6 ps | run_reader 22.2 ps (r11). nancy_cmu 27.9 ps at SS, 19.1 ps at FF (r18) | r11, r18 |
-| clock slew | 60 ps at TT | run_reader 50.2 ps (r11). nancy_cmu 55.2 ps (r18) | r11, r18 |
+| core clock, setup at SS | 1.111 ns with 5% OCV and 30 ps uncertainty | run_reader ECO database, sign-off: +7.6 ps (r11, again in r21). nancy_cmu ECO database after the decode stage, sign-off: +6.5 ps (`fill_tid[0]` into the west station's `beat_valid[4]`) | r11, r21 |
+| hold at SS and FF | met | run_reader ECO database, sign-off: +9.5 ps at the worst corner (r11, r21). nancy_cmu ECO database, sign-off: +5.3 ps at FF (the scan input of the mid station's `beat_data_out[210]`), +24.2 ps at SS | r11, r21 |
+| sign-off verdict | SIGNOFF PASS at each level | run_reader: SIGNOFF PASS on its ECO database (`signoff/run_reader_eco.toml`, 29 checks passed, with the partition bench). nancy_cmu: SIGNOFF PASS on its ECO database after the decode stage (`signoff/nancy_cmu_eco.toml --record`, 30 checks passed) | r21 |
+| port skew at port registers | 55.6 ps | run_reader 22.2 ps (r11, r21). nancy_cmu 29.8 ps at SS, 20.5 ps at FF | r11, r21 |
+| clock slew | 60 ps at TT | run_reader 50.2 ps (r11, r21). nancy_cmu 54.9 ps | r11, r21 |
 | sustained rate | at least 0.85 input entries a cycle | 0.989 at `ENTRY_BUFFER_DEPTH` = 2 | bench `+test=workload`, commit `9fe8f57` |
 | one run alone through every hop (bench case `hop`: 2,000 entries in run 0 alone, all kept, 4 KiB output blocks, `out_tready` high) | at least 0.85 input entries a cycle | 0.969 | bench `+test=hop`, commit `9e22acd` |
-| fill latency | 6 cycles | 3 (runs 0 to 2) and 4 (runs 3 to 5, `u_run5` included), in simulation of the r18 top ECO netlist with the r11 partition ECO netlist, and the same on the netlist of the r20 top ECO at `aad39da`, which is not signed off | `scripts/latency.py`, r18, r20 |
-| output latency | 4 cycles | 2, in simulation of the same netlists | `scripts/latency.py`, r18, r20 |
-| partition utilization | 54% | 54.18% routed after the ECO (53.95% before it) | r11, `scripts/utilization.tcl` |
+| fill latency | 6 cycles | 3 (runs 0 to 2) and 4 (runs 3 to 5, `u_run5` included), in simulation of the r21 top ECO netlist with the partition's ECO netlist | `scripts/latency.py`, r21 |
+| output latency | 4 cycles | 2, in simulation of the same netlists | `scripts/latency.py`, r21 |
+| partition utilization | 54% | 54.18% routed after the ECO (53.95% before it) | r11, r21, `scripts/utilization.tcl` |
 | die | a strip of about 6:1 | 1,107.344 x 176.04 um (6.3:1); partition 155.52 x 140.64 um | r11 |
 | partition cells | about 23,000 | 33,555 synthesized at depth 2, the accepted depth nearest the estimate; 37,748 placed after scan, clock tree, hold repair and ECO | r11 |
 | top cells | about 15,000 | 41,495 synthesized, 56,705 placed with scan, 62,506 after the clock tree with 207 hold buffers; 51,757 routed, taps and fill aside | r08, r09 |
-| SLVT share | at most 32% of cells | 0% (LVT only) in both levels and in the whole design, on the r11 partition and r18 top ECO databases | `scripts/vt_mix.tcl`, r18 |
-| static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11). nancy_cmu ECO database: 1.84% (12.9 mV) on VDD and 1.74% on VSS at the worst node, fed at the 110 bump points of the sign-off configuration (r18) | r11, r18 |
-| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11). nancy_cmu ECO database: no router marker, the routing check passes, LVS passes, and DRC passes on the windows that the sign-off samples (r18). The kit has no antenna rules. Whole-die deck (`make drc-whole`) on the partition's ECO GDS: 55,000 markers, all in rules that the flow's `gcd` breaks, inside kit cells that give them alone, or allowed with a reason, but 2 markers of `M4.W.5` at the pin of `inner_entry[156]` (r16). Not yet run on the top | r11, r16, r18 |
-| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11); 8 x 4,929 to 4,931 and 1 x 499 flops, shift passes on the top's r18 ECO netlist with the partition's. The four-state reset simulation failed on those netlists (`out_tvalid`, `out_tlast` and `out_tuser` unknown after reset). At the present RTL, shift (8 x 4,929 to 4,932 and 1 x 499 flops) and the reset simulation pass on the netlist of the top's r20 ECO at `aad39da`, which is not signed off (pending row `reset_xcheck`) | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, r11, r18, r20 |
-| `scan_en` in shift mode | setup and hold met at 100 MHz | run_reader ECO database: setup +4,376 ps at SS, hold +43.7 ps at FF (r17). Flat timing across both levels in shift mode: worst `scan_en` setup +3,459 ps at SS (into `u_run2`), and every shift path meets hold at FF (+1.6 ps worst) | r17, r18 |
-| flat timing across both levels | met at SS and FF | setup +6.5 ps at SS; hold +1.6 ps at FF; shift mode meets at SS and FF | `scripts/flat_timing.sh`, r18 |
+| SLVT share | at most 32% of cells | 0% (LVT only) in both levels and in the whole design, on the r21 ECO databases | `scripts/vt_mix.tcl`, r21 |
+| static IR drop | 1.0% partition, 2.0% top | run_reader: 0.45% (3.1 mV) at 1.5 mW a SRAM, an estimate on an abstract SRAM model (r11, r21). nancy_cmu ECO database: 1.84% (12.9 mV) on VDD and 1.74% on VSS at the worst node, fed at the 110 bump points of the sign-off configuration | r11, r21 |
+| DRC, LVS, antennas | clean | run_reader: DRC and LVS pass, no router marker (r11, r21). nancy_cmu ECO database: no router marker, the routing check passes, LVS passes, and DRC passes on the 400 windows that the sign-off samples (r21). The kit has no antenna rules. Whole-die deck (`make drc-whole`) on the partition's ECO GDS: 55,000 markers, all in rules that the flow's `gcd` breaks, inside kit cells that give them alone, or allowed with a reason, but 2 markers of `M4.W.5` at the pin of `inner_entry[156]` (r16). Not yet run on the top | r11, r16, r21 |
+| scan | 4 chains in the partition, 9 at the top | 4 x 1,230 flops, shift passes on the partition's ECO netlist (r11, r21). 8 x 4,929 to 4,932 and 1 x 499 flops, shift passes on the top's r21 ECO netlist with the partition's, and the four-state reset simulation passes on the same netlists | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, r21 |
+| `scan_en` in shift mode | setup and hold met at 100 MHz | run_reader ECO database: setup +4,376 ps at SS, hold +9.5 ps at FF (r21). Flat timing across both levels in shift mode: worst `scan_en` setup +3,406 ps at SS (into `u_run2`), and every shift path meets hold at FF (+5.3 ps worst) | r21 |
+| flat timing across both levels | met at SS and FF | setup +4.0 ps at SS; hold +5.3 ps at FF; shift mode meets at SS and FF | `scripts/flat_timing.sh`, r21 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI, commit `cc7faf4` |
-| mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 17; run_reader 29 and 20 with the partition bench at its own ports (28 and 19 by the top bench alone); nancy_cmu 26 and 17 again at the present RTL | r18 sign-off, r19 |
+| mutants | 26 of 30 and 14 of 20 | nancy_cmu 26 and 17; run_reader 29 and 20 with the partition bench at its own ports (28 and 19 by the top bench alone) | r21 sign-off |
 
 ## RTL freeze
 
@@ -82,22 +82,22 @@ This is what continuous integration runs. It checks the model, that the bench ca
 
 `make final` builds both levels to GDS, and `make run_reader-final` or `make nancy_cmu-final` one of them, through the stages `synth`, `floorplan`, `place`, `cts`, `route` and `final`. Each stage is redone only when the content of its inputs changes, so a fresh checkout with a kept build folder rebuilds nothing. `make signoff` extracts each routed level as sign-off does, repairs it by its timing ECO (`make run_reader-eco`, `make nancy_cmu-eco`, written under `build/LEVEL/eco/`; the top's ECO routes the whole level again from its guides in a session of its own, and its decode stage `make nancy_cmu-eco-decode` then balances the fill valid decode on the routed database's extraction), signs off each ECO database with `signoff/LEVEL_eco.toml` (`SIGNOFF_FLAGS=--record` writes the verdicts to `runs/signoff.csv`), and then runs `make checks`, the project's own checks: utilization, Vt mix, scan shift through every chain, the four-state reset simulation (three release orders of the two resets, each followed by a read of every register over the ring), both latencies in netlist simulation, and flat timing across both levels. `make handoff` then collects the views of each level's ECO database (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at SS, TT and FF, and SDC by mode) and the partition's port budgets under `build/handoff/`, with checksums that show the partition views read by the top's ECO to be the handed-off files. `make bus-plan RUN=NAME` writes the bus plan (`doc/bus_plan.rst`) from the top's ECO database, the flat timing and the measured latencies. `make drc-whole`, the last step of `make signoff`, runs the flow's KLayout deck over the whole die of each level's ECO GDS (`scripts/drc_whole_die.py`), because sign-off runs it on a sample of a large die's windows. It runs the deck flat on 40 um stripes in parallel (`DRC_JOBS`, 8 by default), with the latch-up rule in a stricter form over the whole die, and fails on a marker of a rule that the flow's own design `gcd` does not break, unless the marker lies inside one kit cell whose layout alone gives it.
 
-`make -j2 signoff` runs the partition's ECO and sign-off beside the top's flow. From an empty build folder the partition takes about 40 minutes to GDS and 17 more for its ECO, and the top about 80 minutes to GDS beside it (r17, on a machine of its own; r16 took 70 minutes and 3 hours on a shared one). The top's ECO, its decode stage and its sign-off add about 2.5 hours (r19: 52 minutes for the ECO with the whole level routed from its guides; r18: 51 minutes for the decode stage and 43 for sign-off). In r20, from an empty build folder with `make -j2 NUM_CORES=10 run_reader-views signoff-nancy_cmu`, the partition took 31 minutes to GDS and the top 105 more, of which 90 were routing, and the top's ECO took 78 minutes. The stages are kept in the build folder by content key, so a stopped build resumes at the stage that it had reached.
+`make -j2 signoff` runs the partition's ECO and sign-off beside the top's flow. From an empty build folder the partition takes about 40 minutes to GDS and 17 more for its ECO, and the top about 80 minutes to GDS beside it (r17, on a machine of its own; r16 took 70 minutes and 3 hours on a shared one). The top's ECO, its decode stage and its sign-off add about 2.5 hours (r19: 52 minutes for the ECO with the whole level routed from its guides; r18: 51 minutes for the decode stage and 43 for sign-off). In r21, from an empty build folder with `make -j2 NUM_CORES=10 run_reader-views signoff-nancy_cmu`, the partition took 39 minutes to GDS and 19 for its ECO and views, and the top 85 more, of which 66 were detailed routing. The top's ECO then took 57 minutes, its decode stage 44 and its sign-off 52 (`-j 10`), and flat timing 19. The stages are kept in the build folder by content key, so a stopped build resumes at the stage that it had reached.
 
 Scripts that the present layout no longer needs stay in the tree, outside the build and CI. `flow/nancy_cmu/eco_route.tcl`, the second routing session of the top's ECO in runs r14, r15 and r18, routed again the nets at the markers that the ECO's own session left. It runs with the Makefile of commit `be50fb7`, and since `795984f` the ECO routes the whole level in `flow/nancy_cmu/route_session.tcl` instead.
 
 ## Open items
 
-`signoff/pending` holds three rows: `drc_whole`, the first item below, and `nancy_cmu_rebuild` and `reset_xcheck`, the next two. The items below are weaknesses or work that has not been done. The run records give the figures.
+`signoff/pending` holds one row, `drc_whole`, the first item below. The items below are weaknesses or work that has not been done. The run records give the figures.
 
 - Sign-off runs the kit's deck on a sample of the top's 10 um windows (400 of 1,998 in r15). `make drc-whole` runs it over the whole die. On the partition's ECO GDS it fails on 2 markers of `M4.W.5` (minimum M4 width), a 40 nm via landing at the pin of `inner_entry[156]` on the east edge, whose pin shape lies on the pin datatype that the deck does not read (r16). It has not run in full on the top, where it would take about 36 CPU hours in its present form. One stripe of the top's routed GDS before its ECO also gave markers of `V6.M7.AUX.2`, `V7.M8.AUX.2` at the top's grid vias and a few of `M6.S.2` and `M6.S.3`, rules that `gcd` does not break (r16).
-- The top has no signed-off database at the present RTL (r20). Its placement now keeps the block builder's reset pipeline inside the builder, which removed the late clock region `u_run3` of r19, and on the sign-off extraction of the routed database the ECO read -4.1 ps of setup and -47.9 ps of hold before its repair. Its chain shortcut then moved the inverter `_2074_` off a chain of ten repeaters onto the output station's `out_valid` register 496 um away, and one sink onto the packer's `final_pending` register. Its timer read both moves as free on the extracted parasitics (+10.9 ps before routing), and routed they gave -202.8 ps and -59.6 ps at SS. The ECO now moves no sink more than 50 um from the net's driver or onto a register's output (commit `bb57a8b`). Routed at that commit, the ECO database reads -15.4 ps of setup at SS (`u_builder_reset.stage[2]` into `u_block_builder/packer/restart_offsets[144]`) and -2.7 ps of hold before the decode stage, which has not run on it. In r19 an ECO that also aligned the clock region taps of the top's own registers (`31324fd`) crashed in the timer during its setup repair (signal 11 in the required-time search), twice, each time after its hold chain trim had taken a buffer off, and the cause is not known.
-- Global routing of the top ends over capacity on M6 (238 in r20) where the east strip meets the south-east corner of `u_run5`. In r20 one net there was guided onto M6 inside the partition's edge and kept five shorts with it through 30 rounds of detailed routing. The ECO and the decode stage route the nets at such markers again over wider guides (`flow/nancy_cmu/marker_nets.tcl`), and the r20 ECO routed to 0 markers, but the over-capacity corner itself is not mended.
-- The four-state reset simulation passes on the netlist of the top's r20 ECO, but that database misses setup, and no ECO netlist at the present RTL is signed off yet.
-- The thinnest margins are at the fill port: setup +2.6 ps at SS (`fill_tvalid` into the west station's data clock gate) and hold +0.3 ps at FF (`fill_tdata[44]`) in the top's r18 sign-off. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
+- The top's ECO times its repair on the extraction of the route stage and then routes the whole level again, so the database that it leaves differs from the one that it timed. In r20 that left -15.4 ps of setup on the builder's reset pipeline, and in r21 two fill bus drivers over the slew limit. The decode stage now sizes such paths and drivers on the extraction of the ECO's own database (r21), but it may only size cells, so a miss that needs a new buffer would need another ECO round. The ECO's chain shortcut moves no sink more than 50 um from the net's driver or onto a register's output, since its timer reads a moved sink on the old net's extracted parasitics (r20). In r19 an ECO that also aligned the clock region taps of the top's own registers (`31324fd`) crashed in the timer during its setup repair (signal 11 in the required-time search), twice, each time after its hold chain trim had taken a buffer off, and the cause is not known.
+- The r21 top's ECO left four hold chain buffers on the fill bus without a load (`hold_chain_16427017`, `hold_chain_32027173`, `hold_chain_35627209`, `hold_chain_40427257`), because its chain shortcut moved their sinks onto the chain's root net and does not remove a buffer that this empties. They still load the fill bus nets, and the bus plan marks the fill bus as partly routed for their output nets, which have no wire. One clock split buffer at the west station (`clock_split_clknet_1_1_0_clock_tap_region_west_out_regs_0`) also has no load, from the clock stage. Sign-off passes with them in place.
+- Global routing of the top ended over capacity on M6 (238 in r20) where the east strip meets the south-east corner of `u_run5`, and one net there was guided onto M6 inside the partition's edge and kept five shorts with it through 30 rounds of detailed routing. In r21, with the placement that the new synthesis gave, global routing ended with no overflow. The ECO and the decode stage route the nets at such markers again over wider guides (`flow/nancy_cmu/marker_nets.tcl`), but the corner itself is not mended, and why the global router counted M6 capacity inside the partition's edge was not looked into.
+- The thinnest margins of the top's r21 sign-off are setup +6.5 ps at SS at the fill port (`fill_tid[0]` into the west station's `beat_valid[4]`), hold +5.3 ps at FF (a scan input of the mid station), and slew at exactly the 0.32 ns limit at SS on `place16147`, a fill bus driver in the north corridor. Registering `fill_tid` and `fill_tvalid` ahead of the decode would remove the problem, but the RTL is frozen.
 - The partition's fast timing view puts the `inner_entry` outputs of `u_run2` about 9 ps later than the flat netlist does (r14), so the top's ECO reads the hops into the root with more hold than flat timing. The decode stage gives that hop 14 ps of hold at the top to cover it (86 BUFx2).
 - Detailed routing of a partly routed level stops on pins without access points (DRT-1231): three runs of four inside the r18 ECO's session, and three of three in a new session that routed only the r19 ECO's 3,493 nets, each time on a pin of a net routed before the run that a round had ripped up. The top's ECO therefore removes every wire and `flow/nancy_cmu/route_session.tcl` routes the whole level from the guides of the incremental global route in a new session (0 markers in seven rounds, r19). The decode stage still routes only its touched nets there, with up to five runs, each after a stop starting again with the stopped pin's net unrouted.
-- `flow/nancy_cmu/eco.tcl` keeps its own copies of the decode procedures, which `flow/nancy_cmu/decode_balance.tcl` holds in the later form that the decode stage uses, so that the ECO's stage key still matches the r14 database that it made.
+- `flow/nancy_cmu/eco.tcl` keeps its own copies of the decode procedures, which `flow/nancy_cmu/decode_balance.tcl` holds in the later form that the decode stage uses, so that the ECO's stage key still matches the r14 database that it made. The decode stage's slew sizing likewise repeats the sizing part of the ECO's `repair_slew_pins`, so that the ECO's key stays that of r21.
 - Detailed routing in an ECO still visits the whole level in its first rounds: the partition's ECO took 26 minutes on 5 threads for 1,325 nets, and each routing run of the top's decode stage about 25 minutes for 208 nets.
 - Both levels are well above the cell estimates: the partition at 33,555 cells synthesized against 23,000, the top at 41,454 against 15,000 (decoder aligner, block packer, five-entry hop buffers, CRC steps).
 - A ring reset leaves the bytes of a packet in passage zero at the ring output, and the next status copy after a ring reset sets `LAST_JOB_ERROR` again. The interface specification describes both as they are; the RTL is frozen.
