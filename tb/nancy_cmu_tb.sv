@@ -11,6 +11,7 @@ module nancy_cmu_tb;
   localparam int RaceGaps = 8;
   localparam int SenderLag = 32;
   localparam int StallBeforeReset = 64;
+  localparam int LeaveResetEdge = 7;
   localparam int AddedJobFirst = 100;
   localparam int EmptyBeats = 16;
   localparam int RingPs = 4000;
@@ -271,7 +272,10 @@ module nancy_cmu_tb;
       fail("fill_tready, fill_credit or out_tvalid did not fall with core_rst_n");
   end
 
-  // Check outputs in core reset and in the 12 cycles after it
+  // Check outputs in core reset and at the edge where the design leaves it
+  // The bench releases core_rst_n only at a falling edge of core_clk, half a
+  // period away from the synchronizer's recovery window, so fill_tready must
+  // rise at exactly the 7th rising edge.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       if (fill_tready || fill_credit != 6'd0 || out_tvalid)
@@ -281,14 +285,18 @@ module nancy_cmu_tb;
       release_cycles++;
       if (fill_tready) begin
         core_up = 1;
-        if (fill_tvalid) $display("core: fill_tready rose %0d cycles after core reset, fill beat sent in that cycle",
+        if (fill_tvalid) $display("core: fill_tready rose at edge %0d after core reset, fill beat sent at the next edge",
                                   release_cycles - 1);
-        else $display("core: fill_tready rose %0d cycles after core reset", release_cycles - 1);
+        else $display("core: fill_tready rose at edge %0d after core reset", release_cycles - 1);
+        if (release_cycles - 1 < LeaveResetEdge)
+          fail($sformatf("fill_tready rose at edge %0d after core_rst_n rose, before edge %0d", release_cycles - 1,
+                         LeaveResetEdge));
         if (!fill_tvalid && sender_rst_n && !sender.hold && sender.blocks_left() > 0)
           fail("the sender had no beat ready in the first cycle after core reset");
       end else begin
         if (fill_credit != 6'd0 || out_tvalid) fail("fill_credit or out_tvalid high before fill_tready after core reset");
-        if (release_cycles == 13) fail("fill_tready still low 12 cycles after core_rst_n rose");
+        if (release_cycles == LeaveResetEdge + 1)
+          fail($sformatf("fill_tready still low after edge %0d after core_rst_n rose", LeaveResetEdge));
       end
     end else if (!fill_tready) fail("fill_tready low outside core reset");
   end
